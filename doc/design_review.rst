@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan of Hailar-SMD was reviewed against the requirements before design
+work began, by working concrete cases through it. The table keeps each fault
+that was shown with a failing case, its severity, the fix that the
+specification now carries, and the test or run that covers it. Rows 1 to 9 come
+from the first review of the plan and rows 10 to 13 from a second one. Bench
+runs are named by their plusargs (``test=NAME``) in the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The kit's ``fakeram_256x128`` model ORs a write into the old word
+       (000101 over 110000 reads 110101), starts at X, and drives X on
+       ``rd_out`` except in the cycle after a read. Delayed samples would not
+       be bit-exact, and reading half of a word a cycle late gives X.
+     - serious
+     - The project's own overwriting model of the macro, named in its
+       sign-off entry. The whole 128-bit word is registered in the cycle after
+       each read. ``dly_*`` are 0 while ``dly_valid`` is low.
+     - ``test=delay``: DELAY 32, 333 and 1,000, each over more than 1,024
+       cycles so that every address is rewritten; gate-level simulation at
+       sign-off.
+   * - 2
+     - The confirm cycle hid the mark's position. Phase 7 lane 3 crossing and
+       phase 0 lane 0 of the next word scoring higher gave the same output as
+       a mark one word later, and an equal score in the later word won by the
+       phase rule.
+     - serious
+     - The crossing winner is held and replaced only by a strictly greater
+       score in the next armed slot, and ``sync_found`` then leaves one cycle
+       later. The latency is a fixed 16 cycles from the winner's word. Ties go
+       to the earlier position, then the lower phase.
+     - ``test=marks_a`` and ``test=marks_b``: a winner at every phase and
+       lane, the phase 7 to phase 0 boundary both ways, exact ties within a
+       slot and across the crossing and next slots; the same latency for
+       every mark.
+   * - 3
+     - Gaps in ``in_valid``. If invalid cycles stall the pipeline, a 5-cycle
+       gap delays ``sync_found`` by 5. If they pass as empty slots, the
+       confirm compares against an empty cycle.
+     - serious
+     - Nothing stalls. Every cycle of a read is a slot, and an invalid word
+       carries zero samples (row 10). The confirm reads the next slot, which
+       always follows in the next cycle of a read.
+     - ``test=gaps``: gaps before, inside and right after a mark, and random
+       gaps through a sector, against the reference model.
+   * - 4
+     - Clock gates blocked synchronous resets and clears. A core reset with
+       the register banks gated kept old DELAY, THRESH and template. Arming on
+       a gated edge kept the last sector's peak of 30,000, so ``sync_found``
+       fired at once with the old phase.
+     - serious
+     - Every gate's enable includes the synchronized reset and the strobe
+       that starts its block (first slot, window start, arm, seed start).
+     - ``test=core_reset`` with every gate closed; ``test=two_sectors``, in
+       which the first sector's peak exceeds the second's threshold; the
+       four-state reset simulation.
+   * - 5
+     - ``in_rgate`` falling and rising just after ``sync_found`` restarted the
+       tile sums while the seed engine was still reading them, and a second
+       sync could land while the CORDIC was busy.
+     - serious
+     - No window opens and no search arms while the engine is busy: from an
+       armed slot for 20 cycles, and from ``sync_found`` through
+       ``seed_valid``.
+     - ``test=rgate``: read-gate toggles one and three cycles after
+       ``sync_found``, and back-to-back sectors at the shortest window.
+   * - 6
+     - After reset, lane 0 of the first word was interpolated from an unreset
+       previous word, so with PRE_START 0 every seed of the first sector was
+       X.
+     - moderate
+     - The interpolator's history is cleared at reset and in the first slot
+       of every read.
+     - ``test=rgate`` with PRE_START 0; the four-state reset simulation.
+   * - 7
+     - An IR split of 1% in the tile and 2% at the top. The SRAMs draw
+       4.3 W/mm2 at 6 mW each, and the top's share would be 3.5% to 7% with
+       point feeds, while a tile's own drop is near 0.2%.
+     - serious
+     - 0.5% in the tile and 2.5% at the top. Pad-sized bump landings on the
+       M9 straps 50 um apart or closer, a pair over the SRAMs, and M5 and M6
+       straps down to the SRAM pins.
+     - ``signoff`` ir at both levels with the stated sources, and the top's
+       drop map.
+   * - 8
+     - The tile outline was sized from synthesized area. Scan, the clock tree
+       and repair add 8 to 24% in ASAP7, which gives 63 to 72% placed against
+       the target of 58%.
+     - serious
+     - Tile and die drawn from placed area, about 62 x 92 um a tile and a die
+       of about 495 x 198 um. L set from the placed cell count.
+     - First placement of both levels; the floorplan checks of utilization
+       and channel widths.
+   * - 9
+     - An argmax of four in one cycle: 245 um of wire, two compare-select
+       levels and the threshold compare take 1.13 to 1.22 ns at SS against
+       0.909 ns.
+     - minor
+     - Two cycles, taken from the latency margin. Total 16.
+     - Placed timing of the top at SS with OCV and uncertainty.
+   * - 10
+     - One invalid cycle inside a mark joined the words on either side, so
+       the later symbols met the template four places off. The delay buffer
+       kept the gap as erased samples, so the two paths disagreed on time. A
+       mark ending on lane 3 followed by three invalid cycles gave
+       ``sync_found`` 20 cycles after the mark, against 19.
+     - serious
+     - Every cycle of a read advances the interpolator, delay line, sums,
+       peak and window counters, with zero samples for an invalid word.
+       Detection never waits for ``in_valid``.
+     - ``test=gaps``, including the mark on lane 3 with three invalid cycles
+       after it; ``test=workload`` with random invalid words.
+   * - 11
+     - A read gate falling 100 cycles into a 512-slot window left the window
+       running. Its search armed 412 cycles later, outside any read or in the
+       wrong place of the next read, with sums from two sectors.
+     - serious
+     - A low ``in_rgate`` cancels a window that is pending or open. Only a
+       window opened and completed within the current read arms the search.
+     - ``test=rgate``: the read gate falling inside the window and before it
+       opens; no ``sync_found`` must follow.
+   * - 12
+     - After a short core reset the core saw the request low at once and took
+       a write raised just after, while its flag, still crossing to the bus
+       side, ended the access with PSLVERR. The register changed although
+       the response said it had not.
+     - serious
+     - The core ignores every request while its reset flag is up, and lowers
+       the flag only when the bus side has echoed it and the request is low.
+       The bus side starts no request while it sees the flag, and the flag
+       wins over an acknowledge seen in the same cycle.
+     - ``test=core_reset``: resets of a few cycles ending at several phases
+       of ``pclk``, each followed at once by a write; PSLVERR and the
+       register's value must agree.
+   * - 13
+     - The tile clock stopped when ``in_rgate`` fell after the winner's word,
+       before the seed engine had read the sums. The result bus then held one
+       stale value, and every seed was computed from it.
+     - serious
+     - The result select and result flops of a tile stay clocked while a slot
+       is in the pipeline or a sum is selected, whatever ``in_rgate`` does.
+     - ``test=rgate``: ``in_rgate`` and ``in_valid`` falling three cycles
+       after the winner's word, with the seeds checked against the model.
+
+The budgets that were recomputed and found sound are the widths of the
+interpolator sums, combined samples, scores (40,960 at L = 40 fits 17 bits) and
+preamble sums, the SRAM schedule and its capacity of 1,024 cycles, the pin
+counts of every edge, the spine channel's wiring (about 240 wires against 364
+tracks on M4 and M6), the SRAM read path, the port budgets, and the APB
+bridge's resets of one domain alone.
