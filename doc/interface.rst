@@ -296,7 +296,7 @@ writes.
      - CONFIG
      - RW, idle only
      - 0x00000060
-     - [1:0] COMBINE, [6:4] WINDOW_K (4 to 8)
+     - [1:0] COMBINE, [7:4] WINDOW_K (4 to 8)
    * - 0x008
      - PRE_START
      - RW, idle only
@@ -332,7 +332,8 @@ writes.
      - RW, idle only
      - 0
      - symbols 16i to 16i+15, symbol 16i+n in bits [2n+1:2n]; i from 0 to
-       ceil(2L/32) - 1 (0x020 and 0x024 for L = 32)
+       ceil(2L/32) - 1 (0x020, 0x024 and 0x028 for L = 40, the last holding
+       symbols 32 to 39 in bits [15:0])
 
 STATUS.WINDOW and STATUS.SEARCH are high while the window is open or the
 search armed. STATUS.SEED_BUSY covers the seed computation, from

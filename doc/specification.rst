@@ -17,7 +17,8 @@ registers are given in *Hailar-SMD interface*. This document gives the
 function, the timing of every output and the physical plan.
 
 The sizing parameter is ``TEMPLATE_LEN`` (L), the number of template symbols.
-It may lie between 24 and 40 and is 32 in this release. Throughput does not
+It may lie between 24 and 40. It is 40 in this release, the value that
+brings the placed tile nearest its planned 26,000 cells. Throughput does not
 depend on it.
 
 Levels and clocks
@@ -100,7 +101,11 @@ x[j-1] to x[j+2]:
 where ``>>`` is an arithmetic shift. The sum of products is held in 16 bits, the
 shift by two with the added 2 rounds half up, and the result saturates to the
 10-bit range -512 to 511. The coefficients are 8-bit Q1.6 values, the cubic
-Lagrange weights at mu = p/8 rounded to the nearest 1/64:
+Lagrange weights at mu = p/8 rounded to the nearest 1/64. Plain rounding
+leaves rows 2, 3, 5 and 6 at 65 or 66, which gives those phases more gain than
+the others and biases the winning phase, so in those rows the outer taps, whose
+rounding error is the largest, are moved down by one until every row sums to
+64:
 
 .. list-table::
    :header-rows: 1
@@ -121,30 +126,30 @@ Lagrange weights at mu = p/8 rounded to the nearest 1/64:
      - 8
      - -1
    * - 2
-     - -3
+     - -4
      - 53
      - 18
-     - -2
+     - -3
    * - 3
      - -4
      - 45
      - 27
-     - -3
+     - -4
    * - 4
      - -4
      - 36
      - 36
      - -4
    * - 5
-     - -3
+     - -4
      - 27
      - 45
      - -4
    * - 6
-     - -2
+     - -3
      - 18
      - 53
-     - -3
+     - -4
    * - 7
      - -1
      - 8
@@ -153,7 +158,7 @@ Lagrange weights at mu = p/8 rounded to the nearest 1/64:
 
 Every tile holds the whole table and selects its row by ``cfg_phase``, so the
 eight instances are one layout. The largest sum is 32 x 80 = 2,560, so the
-saturation is reached at phases 2 to 6 with full-scale input.
+saturation is reached at phases 1 to 7 with full-scale input.
 
 Slot s yields the four positions j = 4s-2, 4s-1, 4s and 4s+1. They need raw
 samples up to x[4s+3], the last lane of the slot's own word, so every
