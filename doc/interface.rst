@@ -333,7 +333,7 @@ writes.
      - 0
      - symbols 16i to 16i+15, symbol 16i+n in bits [2n+1:2n]; i from 0 to
        ceil(2L/32) - 1 (0x020, 0x024 and 0x028 for L = 40, the last holding
-       symbols 32 to 39 in bits [15:0])
+       symbols 32 to 39 in bits [15:0], its bits [31:16] reading 0)
 
 STATUS.WINDOW and STATUS.SEARCH are high while the window is open or the
 search armed. STATUS.SEED_BUSY covers the seed computation, from
@@ -377,11 +377,14 @@ Requests that meet
    * - APB access that starts after a core reset ends but before the bus side
        has seen and acknowledged the reset
      - PSLVERR, no effect. The core ignores every request while its reset
-       flag is up, and lowers the flag only after the bus side has seen it
-       and the request is low
+       flag is up, and lowers the flag only after the bus side has echoed it
+       and the request is low, and no earlier than 63 core cycles after its
+       reset ends, so that an echo left from an earlier reset has drained
    * - APB access in flight when a core reset starts
-     - PSLVERR. If the core had already done the access, the reset has since
-       returned the register to its reset value
+     - the order is free. If the core's acknowledge reaches the bus side
+       before its reset flag, the access ends without error, otherwise with
+       PSLVERR. Either way the reset returns the register to its reset
+       value
    * - APB access starting in the first ``pclk`` cycles after ``presetn``
        rises
      - held in wait states until the bus side leaves reset and sees the

@@ -101,11 +101,10 @@ x[j-1] to x[j+2]:
 where ``>>`` is an arithmetic shift. The sum of products is held in 16 bits, the
 shift by two with the added 2 rounds half up, and the result saturates to the
 10-bit range -512 to 511. The coefficients are 8-bit Q1.6 values, the cubic
-Lagrange weights at mu = p/8 rounded to the nearest 1/64. Plain rounding
-leaves rows 2, 3, 5 and 6 at 65 or 66, which gives those phases more gain than
-the others and biases the winning phase, so in those rows the outer taps, whose
-rounding error is the largest, are moved down by one until every row sums to
-64:
+Lagrange weights at mu = p/8 rounded to the nearest 1/64. Rounding half up
+leaves rows 2, 3, 5 and 6 at 65 or 66, which gives those phases more DC gain
+than the others, so in those rows the outer taps, whose rounding error is the
+largest, are moved down by one until every row sums to 64:
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +159,11 @@ Every tile holds the whole table and selects its row by ``cfg_phase``, so the
 eight instances are one layout. The largest sum is 32 x 80 = 2,560, so the
 saturation is reached at phases 1 to 7 with full-scale input.
 
+Note that the winning phase favours phases 0, 2 and 6. Row 4 is exactly the
+mean of rows 3 and 5, so phase 4 can lead both neighbours only by rounding, and
+phases 1 and 7 score slightly below phases 0, 2 and 6 for marks between them.
+``seed_win_phase`` therefore seldom reports 1, 4 or 7.
+
 Slot s yields the four positions j = 4s-2, 4s-1, 4s and 4s+1. They need raw
 samples up to x[4s+3], the last lane of the slot's own word, so every
 hypothesis scored in a slot depends on no later word. The interpolator keeps
@@ -204,7 +208,7 @@ sample. The score of phase p at position j is
 
    S_p[j] = \sum_{i=0}^{L-1} t_i \, c_p[j-L+1+i]
 
-It is held in 17 bits. With |c| <= 1,024 and L <= 40 its magnitude stays under
+It is held in 17 bits. With |c| <= 1,024 and L <= 40 its magnitude is at most
 40,960, so it cannot overflow for any allowed L. A delay line of L+3 combined
 samples serves the four positions of a slot, and the four trees read it
 together. The delay line is not cleared at the start of a read, because the
@@ -532,9 +536,9 @@ along the east edge, and the APB bridge and registers along the south edge.
 Input pins gather on the west edge around the mouth of the spine channel. The
 top routes on M1 to M7, but over the tiles only M7 is free, and M7 runs
 north-south, so all east-west wiring of the top runs in the spine channel and
-the top region. The channel carries about 230 wires: the feeder's 66 bits, the
-template and combiner configuration (about 70), four 20-bit results after the
-first argmax level, and the strobes.
+the top region. The channel carries about 240 wires: the feeder's 66 bits, the
+template and combiner configuration (82 at L = 40), four 20-bit results after
+the first argmax level, and the strobes.
 
 ``core_clk`` enters at the mouth of the spine channel. Its trunk runs along the
 channel and taps each column between its two tiles, and a branch serves the top
