@@ -1,0 +1,102 @@
+yosys -import
+
+set design $::env(DESIGN)
+set out_dir $::env(OUT_DIR)
+set slow_libs $::env(SLOW_LIBS)
+
+set dont_use {}
+foreach pattern $::env(DONT_USE) {
+    lappend dont_use -dont_use $pattern
+}
+
+# kit cells instantiated in the RTL stay black boxes
+foreach lib $slow_libs {
+    read_liberty -lib -overwrite $lib
+}
+
+# rtl
+foreach file $::env(RTL_FILES) {
+    read_verilog -defer -sv $file
+}
+set parameters {}
+foreach setting $::env(PARAMETERS) {
+    lassign [split $setting =] name value
+    lappend parameters -chparam $name $value
+}
+hierarchy -check -top $design {*}$parameters
+
+# Register outputs are split into bits before flattening, so that each flop
+# keeps the name of its own register rather than of a wire that aliases it.
+yosys proc
+yosys {setattr -set register_output 1 t:$*dff* %co:+[Q] w:* %i}
+flatten
+splitnets a:register_output
+yosys {setattr -set register_output 1 t:$*dff* %co:+[Q] w:* %i}
+
+# coarse and fine synthesis
+# Yosys's own ABC pass is skipped: the single mapping below, with all three
+# Vt flavours at the slow corner, sets the clock at this size.
+synth -top $design -flatten -noabc -run coarse:fine
+synth -top $design -flatten -noabc -extra-map +/choices/kogge-stone.v -run fine:check
+opt -purge
+
+# register names
+splitnets
+yosys rename -wire t:$*DFF*
+
+# flops
+dfflibmap -liberty $::env(FLOP_LIB) {*}$dont_use
+opt
+setundef -zero
+
+# prod_q[3]$_DFF_P_ becomes prod_q_reg[3]
+yosys cd $design
+foreach cell [tee -q -s result.string select -list t:DFF*] {
+    set name [string range $cell [string length $design/] end]
+    if {[regexp {^(.*?)((?:\[\d+\])*)\$_\w+_$} $name -> base index]} {
+        yosys rename $name ${base}_reg$index
+    }
+}
+yosys cd ..
+
+# logic
+set constraint_file $out_dir/abc.constr
+set constraint [open $constraint_file w]
+puts $constraint "set_driving_cell [lindex $::env(SYNTH_BUFFER) 0]"
+puts $constraint "set_load 3.9"
+close $constraint
+
+set liberty {}
+foreach lib $slow_libs {
+    lappend liberty -liberty $lib
+}
+abc -script $::env(ABC_SCRIPT) {*}$liberty {*}$dont_use -constr $constraint_file
+
+# clean up
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIE_HIGH) -locell {*}$::env(TIE_LOW)
+insbuf -buf {*}$::env(SYNTH_BUFFER)
+check -assert -mapped
+
+# counts
+tee -q -o $out_dir/synth_stat.txt stat {*}$liberty
+
+proc count_cells {selection} {
+    return [llength [tee -q -s result.string select -list $selection]]
+}
+set total [count_cells "$design/c:*"]
+set flops [count_cells "$design/t:DFF*"]
+set slvt [count_cells "$design/t:*_ASAP7_75t_SL"]
+set slvt_pct [expr {100.0 * $slvt / $total}]
+set summary [format "cells %d flops %d slvt %d (%.1f%%)" $total $flops $slvt $slvt_pct]
+puts "synth: $summary"
+set report [open $out_dir/synth_cells.txt w]
+puts $report $summary
+close $report
+
+if {$slvt_pct > $::env(SLVT_LIMIT_PCT)} {
+    error "SLVT share [format %.1f $slvt_pct]% is above $::env(SLVT_LIMIT_PCT)%"
+}
+
+write_verilog -noattr -noexpr -nohex -nodec $::env(NETLIST)
