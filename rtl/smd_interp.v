@@ -1,25 +1,9 @@
 module smd_interp (
     input             clk,
-    input      [2:0]  phase,
+    input      [31:0] coefs,
     input      [23:0] taps,
     output     [9:0]  y
 );
-
-    // cubic lagrange weights in q1.6, taps x[j-1] .. x[j+2], every row summing to 64
-    reg [31:0] coefs;
-
-    always @* begin
-        case (phase)
-            3'd0: coefs = {8'sd0, 8'sd0, 8'sd64, 8'sd0};
-            3'd1: coefs = {-8'sd1, 8'sd8, 8'sd59, -8'sd2};
-            3'd2: coefs = {-8'sd3, 8'sd18, 8'sd53, -8'sd4};
-            3'd3: coefs = {-8'sd4, 8'sd27, 8'sd45, -8'sd4};
-            3'd4: coefs = {-8'sd4, 8'sd36, 8'sd36, -8'sd4};
-            3'd5: coefs = {-8'sd4, 8'sd45, 8'sd27, -8'sd4};
-            3'd6: coefs = {-8'sd4, 8'sd53, 8'sd18, -8'sd3};
-            default: coefs = {-8'sd2, 8'sd59, 8'sd8, -8'sd1};
-        endcase
-    end
 
     // products
     // 12 bits hold every product of the table, -2048 (64 x -32) to 1984

@@ -9,14 +9,10 @@ module smd_presum (
     output [119:0] sums
 );
 
-    wire [11:0] u0 = {{2{u[9]}}, u[9:0]};
-    wire [11:0] u1 = {{2{u[19]}}, u[19:10]};
-    wire [11:0] u2 = {{2{u[29]}}, u[29:20]};
-    wire [11:0] u3 = {{2{u[39]}}, u[39:30]};
-
-    wire [10:0] in_phase = u0[10:0] - u2[10:0];
-    wire [10:0] quadrature = u1[10:0] - u3[10:0];
-    wire [11:0] mean = u0 + u1 + u2 + u3;
+    wire [19:0] u0 = {{10{u[9]}}, u[9:0]};
+    wire [19:0] u1 = {{10{u[19]}}, u[19:10]};
+    wire [19:0] u2 = {{10{u[29]}}, u[29:20]};
+    wire [19:0] u3 = {{10{u[39]}}, u[39:30]};
 
     wire add_first = valid & window[0];
     wire add_second = valid & window[1];
@@ -31,15 +27,21 @@ module smd_presum (
     );
 
     // first half-window, restarted by the window's first slot
+    // each sum is one expression so that synthesis builds a single
+    // carry-save tree and one adder rather than an adder per term
     reg [18:0] sum_i1_q;
     reg [18:0] sum_q1_q;
     reg [19:0] sum_m1_q;
 
+    wire [18:0] base_i1 = win_start ? 19'd0 : sum_i1_q;
+    wire [18:0] base_q1 = win_start ? 19'd0 : sum_q1_q;
+    wire [19:0] base_m1 = win_start ? 20'd0 : sum_m1_q;
+
     always @(posedge gclk) begin
         if (add_first) begin
-            sum_i1_q <= (win_start ? 19'd0 : sum_i1_q) + {{8{in_phase[10]}}, in_phase};
-            sum_q1_q <= (win_start ? 19'd0 : sum_q1_q) + {{8{quadrature[10]}}, quadrature};
-            sum_m1_q <= (win_start ? 20'd0 : sum_m1_q) + {{8{mean[11]}}, mean};
+            sum_i1_q <= base_i1 + u0[18:0] - u2[18:0];
+            sum_q1_q <= base_q1 + u1[18:0] - u3[18:0];
+            sum_m1_q <= base_m1 + u0 + u1 + u2 + u3;
         end
     end
 
@@ -54,9 +56,9 @@ module smd_presum (
             sum_q2_q <= 19'd0;
             sum_m2_q <= 20'd0;
         end else if (add_second) begin
-            sum_i2_q <= sum_i2_q + {{8{in_phase[10]}}, in_phase};
-            sum_q2_q <= sum_q2_q + {{8{quadrature[10]}}, quadrature};
-            sum_m2_q <= sum_m2_q + {{8{mean[11]}}, mean};
+            sum_i2_q <= sum_i2_q + u0[18:0] - u2[18:0];
+            sum_q2_q <= sum_q2_q + u1[18:0] - u3[18:0];
+            sum_m2_q <= sum_m2_q + u0 + u1 + u2 + u3;
         end
     end
 

@@ -94,15 +94,38 @@ module smd_tile #(
     );
 
     reg [47:0]               smp_q;
-    reg [2:0]                phase_q;
     reg [1:0]                combine_q;
     reg [2*TEMPLATE_LEN-1:0] template_q;
 
     always @(posedge input_clk) begin
         smp_q <= smp_data;
-        phase_q <= cfg_phase;
         combine_q <= cfg_combine;
         template_q <= cfg_template;
+    end
+
+    // interpolator weights in q1.6, x[j+2] down to x[j-1], every row summing
+    // to 64
+    // cfg_phase is a tie-off, so its row is decoded ahead of the pin-edge
+    // register, which keeps the decode off the product paths
+    reg [31:0] coefs;
+
+    always @* begin
+        case (cfg_phase)
+            3'd0: coefs = {8'sd0, 8'sd0, 8'sd64, 8'sd0};
+            3'd1: coefs = {-8'sd1, 8'sd8, 8'sd59, -8'sd2};
+            3'd2: coefs = {-8'sd3, 8'sd18, 8'sd53, -8'sd4};
+            3'd3: coefs = {-8'sd4, 8'sd27, 8'sd45, -8'sd4};
+            3'd4: coefs = {-8'sd4, 8'sd36, 8'sd36, -8'sd4};
+            3'd5: coefs = {-8'sd4, 8'sd45, 8'sd27, -8'sd4};
+            3'd6: coefs = {-8'sd4, 8'sd53, 8'sd18, -8'sd3};
+            default: coefs = {-8'sd2, 8'sd59, 8'sd8, -8'sd1};
+        endcase
+    end
+
+    reg [31:0] coef_q;
+
+    always @(posedge input_clk) begin
+        coef_q <= coefs;
     end
 
     // pipeline clock, running while a slot is in stages 1 to 7
@@ -134,56 +157,56 @@ module smd_tile #(
 
     smd_interp u_interp0 (
         .clk   (pipe_clk),
-        .phase (phase_q),
+        .coefs (coef_q),
         .taps  (raw_a[23:0]),
         .y     (y_a[9:0])
     );
 
     smd_interp u_interp1 (
         .clk   (pipe_clk),
-        .phase (phase_q),
+        .coefs (coef_q),
         .taps  (raw_a[29:6]),
         .y     (y_a[19:10])
     );
 
     smd_interp u_interp2 (
         .clk   (pipe_clk),
-        .phase (phase_q),
+        .coefs (coef_q),
         .taps  (raw_a[35:12]),
         .y     (y_a[29:20])
     );
 
     smd_interp u_interp3 (
         .clk   (pipe_clk),
-        .phase (phase_q),
+        .coefs (coef_q),
         .taps  (raw_a[41:18]),
         .y     (y_a[39:30])
     );
 
     smd_interp u_interp4 (
         .clk   (pipe_clk),
-        .phase (phase_q),
+        .coefs (coef_q),
         .taps  (raw_b[23:0]),
         .y     (y_b[9:0])
     );
 
     smd_interp u_interp5 (
         .clk   (pipe_clk),
-        .phase (phase_q),
+        .coefs (coef_q),
         .taps  (raw_b[29:6]),
         .y     (y_b[19:10])
     );
 
     smd_interp u_interp6 (
         .clk   (pipe_clk),
-        .phase (phase_q),
+        .coefs (coef_q),
         .taps  (raw_b[35:12]),
         .y     (y_b[29:20])
     );
 
     smd_interp u_interp7 (
         .clk   (pipe_clk),
-        .phase (phase_q),
+        .coefs (coef_q),
         .taps  (raw_b[41:18]),
         .y     (y_b[39:30])
     );
