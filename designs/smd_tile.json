@@ -26,43 +26,23 @@
     "sync": true
   },
   "bench": {
-    "top": "hailar_smd_tb",
+    "top": "smd_tile_tb",
     "files": [
-      "rtl/hailar_smd.v",
-      "rtl/smd_feeder.v",
-      "rtl/smd_sector_ctl.v",
-      "rtl/smd_argmax.v",
-      "rtl/smd_argmax_node.v",
-      "rtl/smd_decide.v",
-      "rtl/smd_seed.v",
-      "rtl/smd_cordic.v",
-      "rtl/smd_recip.v",
-      "rtl/smd_apb_bus.v",
-      "rtl/smd_apb_core.v",
-      "rtl/smd_regs.v",
-      "rtl/smd_dlybuf.v",
-      "rtl/smd_sram.v",
-      "rtl/smd_sync.v",
-      "tb/fakeram_256x128.v",
-      "tb/hailar_smd_tb.sv"
+      "tb/smd_tile_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload",
-      "+test=marks_a",
-      "+test=marks_b",
-      "+test=gaps",
-      "+test=rgate",
-      "+test=two_sectors",
-      "+test=combine",
-      "+test=delay",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=regs"
+      "+test=phases",
+      "+test=saturate",
+      "+test=ties",
+      "+test=sums",
+      "+test=reset",
+      "+test=select",
+      "+test=reads"
     ]
   },
   "spec": "doc/specification.rst",

@@ -79,8 +79,8 @@ runs are named by their plusargs (``test=NAME``) in the top-level testbench.
        previous word, so with PRE_START 0 every seed of the first sector was
        X.
      - moderate
-     - The interpolator's history is cleared at reset and in the first slot
-       of every read.
+     - The interpolator's history is cleared in the first slot of every
+       read, and every read after a reset begins with one.
      - ``test=rgate`` with PRE_START 0; the four-state reset simulation.
    * - 7
      - An IR split of 1% in the tile and 2% at the top. The SRAMs draw

@@ -255,7 +255,16 @@ the wire in between.
 
 The controls travel with the slot's samples: the controls of a slot are at the
 tile pins in the same cycle as its samples, and the tile delays them to the
-stage that uses them.
+stage that uses them. The top drives every ``ctl_*`` strobe low in a cycle
+with ``smp_valid`` low, and the tile's response to a strobe without a slot is
+not defined.
+
+``res_data`` is defined as follows. From the second cycle after ``rst_n`` is
+low at the pins it is 0, and the slot at the pins in the first cycle with
+``rst_n`` high is taken. In peak mode it shows the held peak, with bit 19 high
+only for the update of an armed slot, and 0 until the first armed slot after
+a reset. A sum selected in cycle m includes every window slot that was at the
+pins before cycle m - 8, and the top reads sums only long after the window.
 
 Sample path
 -----------

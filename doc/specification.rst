@@ -167,8 +167,8 @@ phases 1 and 7 score slightly below phases 0, 2 and 6 for marks between them.
 Slot s yields the four positions j = 4s-2, 4s-1, 4s and 4s+1. They need raw
 samples up to x[4s+3], the last lane of the slot's own word, so every
 hypothesis scored in a slot depends on no later word. The interpolator keeps
-lanes 1 to 3 of the previous slot. That history is cleared at reset and in the
-first slot of every read.
+lanes 1 to 3 of the previous slot. That history is cleared in the first slot
+of every read, and every read after a reset begins with such a slot.
 
 Combining
 ---------
@@ -241,8 +241,11 @@ computation is under way, that is, n does not lie between a ``sync_found``
 pulse and the ``seed_valid`` pulse that follows it (both included). The window
 lasts two half-windows of 2^K slots each, where K is the field WINDOW_K of
 CONFIG (4 to 8). The search arms in slot s0 + 2^(K+1) and stays armed until
-``sync_found`` is decided or the read ends. A read has at most one window and
-one search.
+the crossing slot, the slot after it or the end of the read. Only those slots
+take part in the decision. The controls may keep later slots of the read armed
+for up to 16 cycles while the decision settles, and STATUS.SEARCH shows them,
+but no later slot can change the winner. A read has at most one window and one
+search.
 
 When ``in_rgate`` falls, the read ends. A window that has not closed is
 cancelled, and its search never arms. Slots already in the pipeline are still
@@ -317,8 +320,7 @@ so a greater peak in the next slot belongs to that slot.
 cycle of the winner's slot. It therefore leaves 16 cycles after the word that
 holds the last raw sample of the winning hypothesis, and at most 17 cycles
 after the word that holds the mark's last sample (positions of lanes 2 and 3
-belong to the next slot). The requirement allows 19. The search is disarmed
-from the crossing slot on.
+belong to the next slot). The requirement allows 19.
 
 Seeds
 -----

@@ -25,6 +25,12 @@ module hailar_smd_tb;
   localparam int DLY_RISE_LATE = 1;
   localparam int DLY_ABORT_WINDOW = 12;
 
+  // SYNC_COUNT reads timed against sync_found
+  localparam int COUNT_LOOKAHEAD = 200;
+  localparam real COUNT_MARGIN = 5.0;
+  localparam real REQUEST_DELAY_NS = 25.0;
+  localparam real BRIDGE_IDLE_NS = 30.0;
+
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONFIG = 12'h004;
@@ -132,6 +138,13 @@ module hailar_smd_tb;
   int checked_stream_cycles = 0;
   int checked_dly_words = 0;
   int checked_accesses = 0;
+  real core_negedge_ns = 0.0;
+  real apb_end_ns = 0.0;
+  bit count_reads_on = 1'b0;
+  int count_read_sync = -1;
+  int count_reads = 0;
+  real count_lead_low = 1.0e9;
+  real count_lead_high = -1.0e9;
 
   // core output tracking
   int reset_fall_cycle = 0;
@@ -264,6 +277,7 @@ module hailar_smd_tb;
   // core-side checking and stimulus, once per core cycle
   always @(negedge core_clk) begin
     cycle = cycle + 1;
+    core_negedge_ns = $realtime;
     if (cycle > watchdog_cycle) begin
       fail($sformatf("watchdog: no verdict after %0d core cycles", watchdog_cycle));
       $finish;
@@ -521,6 +535,7 @@ module hailar_smd_tb;
     end
     psel = 1'b0;
     penable = 1'b0;
+    apb_end_ns = $realtime;
     if (write && address == ADDR_DELAY)
       delay_write_end(error, outcome);
     if (write && outcome == APB_DONE && !error)
@@ -738,11 +753,66 @@ module hailar_smd_tb;
     end
   endfunction
 
+  function automatic int next_sync_cycle();
+    for (int index = cycle - stream_t0 + 1; index < stream_len; index++)
+      if (index >= 0 && exp_mem[index + 1][78] && stream_t0 + index != count_read_sync)
+        return stream_t0 + index;
+    return -1;
+  endfunction
+
+  // the core takes the read value two to four core cycles after the bus side raises the request, and the bus side
+  // completes the read more than 20 core cycles later. the request is raised as late as pclk allows while still
+  // COUNT_MARGIN cycles ahead of the edge that counts the pulse, so the old count is expected.
+  task automatic timed_count_read(int sync_cycle);
+    logic [31:0] data;
+    bit error;
+    int outcome;
+    int expected;
+    real limit_ns;
+    real request_ns;
+    count_read_sync = sync_cycle;
+    expected = sync_total;
+    forever begin
+      @(negedge pclk);
+      request_ns = $realtime + REQUEST_DELAY_NS;
+      limit_ns = core_negedge_ns + (sync_cycle - cycle - COUNT_MARGIN) * period_ns;
+      if (request_ns > limit_ns) begin
+        $display("INFO SYNC_COUNT read before the sync_found of cycle %0d skipped, too late", sync_cycle);
+        return;
+      end
+      if (request_ns - apb_end_ns >= BRIDGE_IDLE_NS && request_ns + 10.0 > limit_ns)
+        break;
+    end
+    apb_access(1'b0, ADDR_SYNC_COUNT, '0, data, error, outcome);
+    if (outcome != APB_DONE)
+      return;
+    count_reads++;
+    if ((limit_ns - request_ns) / period_ns < count_lead_low)
+      count_lead_low = (limit_ns - request_ns) / period_ns;
+    if ((limit_ns - request_ns) / period_ns > count_lead_high)
+      count_lead_high = (limit_ns - request_ns) / period_ns;
+    if (sync_total == expected)
+      fail($sformatf("SYNC_COUNT read timed against the sync_found of cycle %0d ended before it", sync_cycle));
+    if (error)
+      fail("SYNC_COUNT read ended with PSLVERR");
+    else if (data !== 32'(expected & 32'hFFFF))
+      fail($sformatf("SYNC_COUNT read whose request reached the core before the sync_found of cycle %0d: expected %0d, seen %0d",
+                     sync_cycle, expected, data));
+  endtask
+
   task automatic poll_status(int until_cycle);
     logic [31:0] value;
     bit error;
     int outcome;
+    int sync_cycle;
     while (cycle < until_cycle) begin
+      if (count_reads_on) begin
+        sync_cycle = next_sync_cycle();
+        if (sync_cycle >= 0 && sync_cycle - cycle < COUNT_LOOKAHEAD) begin
+          timed_count_read(sync_cycle);
+          continue;
+        end
+      end
       apb_access(1'b0, ADDR_STATUS, '0, value, error, outcome);
       if (outcome != APB_DONE)
         return;
@@ -1024,6 +1094,7 @@ module hailar_smd_tb;
   endtask
 
   task automatic run_cases(int delay, string names [$]);
+    count_reads_on = 1'b1;
     start_buffer(delay);
     foreach (names[i])
       play_case(names[i]);
@@ -1379,6 +1450,9 @@ module hailar_smd_tb;
     wait_cycles(40);
     $display("INFO %s: %0d core cycles, %0d stream cycles and %0d delayed words compared, %0d APB accesses",
              test_name, cycle, checked_stream_cycles, checked_dly_words, checked_accesses);
+    if (count_reads > 0)
+      $display("INFO %0d SYNC_COUNT reads timed against sync_found, requests %0.1f to %0.1f cycles ahead of the margin",
+               count_reads, count_lead_low, count_lead_high);
     if (dly_offset_high >= dly_offset_low)
       $display("INFO dly_valid rose between DELAY plus %0d and DELAY plus %0d cycles after it fell", dly_offset_low, dly_offset_high);
     $display("INFO STATUS bits judged (of them high): window %0d (%0d) search %0d (%0d) seed_busy %0d (%0d) dly_valid %0d (%0d) busy %0d (%0d)",
