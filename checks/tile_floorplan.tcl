@@ -134,6 +134,9 @@ close $slots
 verdict slices [expr {$count && ![llength $moved]}] \
     "[llength $moved] of $count slice registers off their slots [lrange $moved 0 4]"
 
+source checks/scan_ready.tcl
+check_scan $block
+
 if {$failures} {
     puts "tile floorplan: $failures checks failed"
     exit 1

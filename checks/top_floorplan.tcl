@@ -298,6 +298,9 @@ foreach inst [$block getInsts] {
 puts [format "top region       %.0f um2 of cells in %.0f um2 beside the SRAMs, %.1f%%" \
     [expr {$cell_area / $dbu / $dbu}] [expr {$region_area / $dbu / $dbu}] [expr {100 * $cell_area / $region_area}]]
 
+source checks/scan_ready.tcl
+check_scan $block
+
 if {$failures} {
     puts "top floorplan: $failures checks failed"
     exit 1
