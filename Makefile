@@ -23,3 +23,12 @@ test-function:
 test-early: $(TILE)/placed.odb $(TOP)/placed.odb
 	signoff run signoff/smd_tile.toml --early $(TILE)/placed.odb -j $(SIGNOFF_JOBS)
 	signoff run signoff/hailar_smd.toml --early $(TOP)/placed.odb -j $(SIGNOFF_JOBS)
+
+# pictures for the run records
+.PHONY: pictures
+pictures: $(TILE)/placed.odb $(TOP)/placed.odb
+	@mkdir -p runs/img
+	DATABASE=$(TOP)/placed.odb RESOLUTION=0.25 IMAGE=runs/img/top_placed.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
+	DATABASE=$(TILE)/placed.odb RESOLUTION=0.2 IMAGE=runs/img/tile_placed.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl

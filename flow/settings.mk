@@ -1,3 +1,4 @@
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 KIT_LEF_DIR := $(PLATFORM_DIR)/lef
