@@ -20,7 +20,7 @@ test-function:
 	signoff run signoff/smd_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/smd_tile.function
 	signoff run signoff/hailar_smd.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/hailar_smd.function
 
-test-early: $(TILE)/placed.odb $(TOP)/placed.odb
+test-early: $(TILE)/placed.odb $(TILE_VIEWS) $(TOP)/placed.odb
 	signoff run signoff/smd_tile.toml --early $(TILE)/placed.odb -j $(SIGNOFF_JOBS)
 	signoff run signoff/hailar_smd.toml --early $(TOP)/placed.odb -j $(SIGNOFF_JOBS)
 
