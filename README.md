@@ -66,8 +66,9 @@ What is open
   `signoff/pending`.
 - The top's placer ended at a weighted routing congestion of 1.05, not yet
   located.
-- `make test` takes about half an hour on this machine, over the 20 minutes
-  aimed at, mostly in the top's mutants and placement.
+- `make test` took 22 minutes from a clean checkout on this machine, over the
+  20 minutes aimed at, mostly in the top's mutants (6 minutes) and the two
+  placements.
 
 Layout of the repository
 ------------------------
