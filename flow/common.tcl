@@ -101,6 +101,36 @@ proc check_macros {} {
     }
 }
 
+# scan flops
+# Each DFFHQN becomes its SDFH twin in place and keeps its name. SE joins
+# scan_en, and SI takes the flop's own QN until the chains are stitched, so
+# that no input floats and each flop already carries the load of a chain.
+proc swap_scan_flops {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set twins [string map {: " "} $::env(SCAN_SWAP)]
+    set scan_enable [$block findNet scan_en]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(DFFHQNx\d)_ASAP7_75t_(\w+)$} $master -> plain flavour]} continue
+        set twin [dict get $twins $plain]
+        set name [$inst getName]
+        set clock [[$inst findITerm CLK] getNet]
+        set data [[$inst findITerm D] getNet]
+        set output [[$inst findITerm QN] getNet]
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block [$db findMaster ${twin}_ASAP7_75t_$flavour] $name]
+        [$scan findITerm CLK] connect $clock
+        [$scan findITerm D] connect $data
+        [$scan findITerm QN] connect $output
+        [$scan findITerm SE] connect $scan_enable
+        [$scan findITerm SI] connect $output
+        incr swapped
+    }
+    puts "scan flops swapped: $swapped"
+}
+
 # reports
 proc report_timing_summary {report} {
     estimate_parasitics -placement
