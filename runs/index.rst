@@ -43,27 +43,27 @@ them has run.
      - 3,368
      - 25,239
    * - tile-03
-     - 44613ea
+     - df2c3ad, clean clone
      - tile, L = 40
      - detailed placement
-     - +47.5
+     - +33.9
      - 0
      -
      -
      -
-     - 3,421
-     - 25,272
+     - 3,466
+     - 25,810
    * - top-01
-     - 44613ea
+     - df2c3ad, clean clone
      - top
      - detailed placement
-     - +65.1
+     - +55.2
      - 0
-     - -6.65 before repair
      -
      -
-     - 1,256 (own)
-     - 12,346
+     -
+     - 1,255 (own)
+     - 12,295
 
 Records: tile-01-first-placement, tile-02-template-length,
 tile-03-l40-placement, top-01-first-placement.

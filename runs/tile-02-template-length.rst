@@ -35,7 +35,8 @@ throughput. It adds one template register (TEMPLATE_2) and 16 wires a tile to
 the spine channel. The outline was redrawn for L = 40 from the 3,397 um2 of
 cells and taps of this run (run tile-03).
 
-The engine then holds eight tiles of about 25,300 placed cells and a top of
-about 12,300, about 215,000 in all against the planned 225,000. The top's own
+The engine then holds eight tiles of about 25,800 placed cells and a top of
+about 12,300, about 219,000 in all against the planned 225,000 (runs tile-03
+and top-01). The top's own
 logic came out smaller than its planned 17,000 cells, and no logic was added
 to make up the difference.

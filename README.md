@@ -23,27 +23,28 @@ The design is not signed off. Both levels are synthesized and placed on the
 designed floorplan at 0.909 ns. Clock trees, scan stitching, routing, GDS and
 the whole sign-off run are open.
 
-Figures below come from commit 44613ea: the bench, mutant and early
-sign-off runs of `make test`, and the flow runs tile-03 and top-01 recorded in
-`runs/`. Timing is setup at SS (0.63 V, 100 C) with 5% derates and 25 ps of
+Figures below come from `make test` in a clean clone of commit df2c3ad (the
+bench, mutant and early sign-off runs, and the flow runs tile-03 and top-01
+recorded in `runs/`), and coverage from a sign-off coverage run on the same
+RTL and benches. Timing is setup at SS (0.63 V, 100 C) with 5% derates and 25 ps of
 uncertainty, after placement with ideal clocks.
 
 | Target | Required | Measured | State |
 |---|---|---|---|
-| Core clock | 1.1 GHz (0.909 ns) | tile +47.5 ps, top +65.1 ps worst setup slack after placement | open until routed and signed off |
+| Core clock | 1.1 GHz (0.909 ns) | tile +33.9 ps, top +55.2 ps worst setup slack after placement | open until routed and signed off |
 | Hold at SS and FF | no violation | not measured after repair | open |
 | Sync latency | within 19 cycles of the mark's last sample | 17 cycles, the largest over the bench's marks | met in simulation |
 | Throughput | 8 samples a cycle, all 32 hypotheses every cycle | 8.0 delayed samples a cycle; every cycle of a read is scored | met in simulation |
 | Bit-exact outputs | equal to the reference model | 11 top runs and 8 tile runs pass | met in simulation |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30/30 and 18/20, top 28/30 and 19/20 | met |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 98.5% | met, not yet in CI |
-| Template length | 24 to 40, nearest 26,000 placed tile cells | 40, tile 25,272 cells placed | set |
-| Engine size | about 225,000 cells | 8 x 25,272 + 12,346 = 214,522 placed | the top's own logic is 9,136 cells against a plan of 17,000 |
+| Template length | 24 to 40, nearest 26,000 placed tile cells | 40, tile 25,810 cells placed | set |
+| Engine size | about 225,000 cells | 8 x 25,810 + 12,295 = 218,775 placed | the top's own logic is 9,085 cells against a plan of 17,000 |
 | Outline | L, bounding box about 2.5:1, notch 40% by 50% | 506.7 x 202.8 um (2.499:1), notch 40.0% by 50.1% | met |
-| Tile utilization | 58% | 59.0% | met (58 +/- 2 by the floorplan check) |
+| Tile utilization | 58% | 59.8% | met (58 +/- 2 by the floorplan check) |
 | Channels between tiles | at most 10 um | columns 8.26 um, spine 9.99 um | met |
 | Routing layers | tiles M1 to M6, top to M7, M8 and M9 power | set in the flow and checked on the placed databases | routing open |
-| SLVT share | at most 32% of cells | tile 9.1%, top 11.2% placed | met |
+| SLVT share | at most 32% of cells | tile 8.0%, top 12.8% placed | met |
 | Scan | four chains a tile and four in the top | scan flops and ports in place, chains not stitched | open |
 | Core skew | within 100 ps | no clock tree yet | open |
 | Static IR drop | 0.5% in the tile, 2.5% at the top | not run | open |
