@@ -91,3 +91,82 @@ $(TILE)/smd_tile_FF.lib: $(TILE)/views.hash | $(FAST_LIBS)
 	  $(OPENROAD) -exit -log $(TILE)/views_FF.log flow/tile/views.tcl
 
 $(TILE)/smd_tile.lef: $(TILE)/smd_tile_SS.lib
+
+# clock tree
+CLOCK_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+CLOCK_BUFFERS := BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+MIN_CLOCK_LAYER := M4
+SETUP_MARGIN := 0
+HOLD_MARGIN := 10
+TILE_CORNERS_ENV := FAST_LIBS='$(FAST_LIBS)' MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) \
+  REPAIR_DONT_USE='$(REPAIR_DONT_USE)' SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+
+.PHONY: tile-cts tile-route tile-final tile-final-check
+tile-cts: $(TILE)/cts.odb
+tile-route: $(TILE)/routed.odb
+tile-final: $(TILE)/final.gds
+
+$(TILE)/cts.hash: $(TILE)/placed.odb FORCE
+	$(call stamp,$(TILE)/placed.odb flow/common.tcl flow/tile/cts.tcl $(TILE_SDC),\
+	  $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(MIN_CLOCK_LAYER) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+	  $(REPAIR_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(TILE)/cts.odb: $(TILE)/cts.hash | $(SLOW_LIBS) $(FAST_LIBS)
+	@echo openroad $@
+	@$(TILE_ENV) $(TILE_CORNERS_ENV) \
+	  CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) CLOCK_BUFFERS='$(CLOCK_BUFFERS)' \
+	  $(OPENROAD) -exit -log $(TILE)/cts.log flow/tile/cts.tcl
+
+# routing
+# The platform's own adjustment of a quarter of every layer's tracks.
+ROUTE_ADJUSTMENT := 0.25
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(TILE)/route.hash: $(TILE)/cts.odb FORCE
+	$(call stamp,$(TILE)/cts.odb flow/common.tcl flow/tile/route.tcl $(TILE_SDC) $(RCX_RULES),\
+	  $(ROUTE_ADJUSTMENT) $(MIN_CLOCK_LAYER) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+	  $(REPAIR_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(TILE)/routed.odb: $(TILE)/route.hash | $(SLOW_LIBS) $(FAST_LIBS)
+	@echo openroad $@
+	@$(TILE_ENV) $(TILE_CORNERS_ENV) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) RCX_RULES=$(RCX_RULES) \
+	  $(OPENROAD) -exit -log $(TILE)/route.log flow/tile/route.tcl
+
+# fill and stream
+# Only the plain fillers are used, because decap cells placed after routing
+# can break spacing to the wires above them. Each Vt needs its own, since a
+# gap is filled to match the implant of the cells beside it.
+FILL_CELLS := $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(call vt_tag,$(vt)) FILLERxp5_ASAP7_75t_$(call vt_tag,$(vt)))
+CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON_EXE ?= python3
+
+$(TILE)/final.hash: $(TILE)/routed.odb FORCE
+	$(call stamp,$(TILE)/routed.odb flow/common.tcl flow/tile/final.tcl,$(FILL_CELLS))
+
+$(TILE)/final.odb: $(TILE)/final.hash
+	@echo openroad $@
+	@$(TILE_ENV) FILL_CELLS='$(FILL_CELLS)' \
+	  $(OPENROAD) -exit -log $(TILE)/final.log flow/tile/final.tcl
+
+$(TILE)/final.def: $(TILE)/final.odb
+
+# The technology file is written with the LEF paths counted from the DEF's
+# folder, because KLayout reads them from there and otherwise streams the
+# wires without their vias.
+$(TILE)/final.lyt: $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $@ --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(TILE)
+
+$(TILE)/final.gds: $(TILE)/final.def $(TILE)/final.lyt $(CELL_GDS)
+	@echo klayout $@
+	@klayout -zz -rd design_name=smd_tile -rd in_def=$(TILE)/final.def \
+	  -rd in_files='$(CELL_GDS)' -rd tech_file=$(TILE)/final.lyt -rd layer_map= \
+	  -rd seal_file= -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE)/final_gds.log 2>&1 || \
+	  { tail -20 $(TILE)/final_gds.log; rm -f $@; exit 1; }
+
+tile-final-check: $(TILE)/final.odb
+	TILE_DB=$< SLICES=$(TILE)/slices.tsv MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  $(OPENROAD) -exit checks/tile_floorplan.tcl
