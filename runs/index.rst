@@ -64,6 +64,17 @@ them has run.
      -
      - 1,255 (own)
      - 12,295
+   * - tile-04
+     - 3f95354 scripts, RTL not landed
+     - tile, L = 40
+     - detailed route, extracted
+     - -30.0
+     - -82.9
+     - +4.9 (FF)
+     - 0
+     - 0
+     -
+     - 26,408
 
 Records: tile-01-first-placement, tile-02-template-length,
-tile-03-l40-placement, top-01-first-placement.
+tile-03-l40-placement, top-01-first-placement, tile-04-route-trial.

@@ -20,10 +20,13 @@ Status
 ------
 
 The design is not signed off. Both levels are synthesized and placed on the
-designed floorplan at 0.909 ns. Clock trees, scan stitching, routing, GDS and
-the whole sign-off run are open.
+designed floorplan at 0.909 ns. The tile's clock-tree, routing and GDS stages
+exist and had a first trial on RTL that did not land (run tile-04: routed with
+no DRC marker, setup -30 ps). The top's clock tree and routing, scan
+stitching, hand-off views and the whole sign-off run are open.
 
-Figures below come from `make test` in a clean clone of commit df2c3ad (the
+Figures below come from `make test` in clean clones of commits df2c3ad and
+3f95354, which gave the same figures (the
 bench, mutant and early sign-off runs, and the flow runs tile-03 and top-01
 recorded in `runs/`), and coverage from a sign-off coverage run on the same
 RTL and benches. Timing is setup at SS (0.63 V, 100 C) with 5% derates and 25 ps of
@@ -53,8 +56,10 @@ uncertainty, after placement with ideal clocks.
 What is open
 ------------
 
-- Clock trees, hold repair, scan stitching, routing, GDS, hand-off views and
-  the whole `signoff` run at both levels have not been done.
+- The top's clock tree and routing, scan stitching, hand-off views and the
+  whole `signoff` run at both levels have not been done. The tile's new
+  stages (`make tile-cts tile-route tile-final`) are not part of `make test`
+  and have not run on the landed RTL.
 - Coverage is measured but not yet part of CI; it joins at RTL freeze.
 - Two tile mutants survive that no port shows: an extra pipeline clock enable
   and an unreset pipeline valid bit, each masked by the slot's own controls.
@@ -67,9 +72,9 @@ What is open
   `signoff/pending`.
 - The top's placer ended at a weighted routing congestion of 1.05, not yet
   located.
-- `make test` took 22 minutes from a clean checkout on this machine, over the
-  20 minutes aimed at, mostly in the top's mutants (6 minutes) and the two
-  placements.
+- `make test` took 18 minutes from a clean checkout of commit 3f95354 on this
+  machine, close to the 20 minutes aimed at, mostly in the top's mutants
+  (6 minutes) and the two placements.
 
 Layout of the repository
 ------------------------
