@@ -45,5 +45,23 @@ pipeline's clock gate, so the gated branch is clocked late against the
 registers that feed it; the setup misses follow from it and are the next
 work on this stage, with the sign-off's timing of the routed tile.
 
-Not run: fill and GDS on this database, the sign-off's layout and timing
-checks, IR drop, scan stitching.
+The routed database was filled and streamed to GDS, and the sign-off's
+placement, grid, routing, clocks, slack and electrical checks were run on it
+(not drc or lvs). Placement, grid, routing and clocks passed: no router
+violation, open or short, nothing above M6, port skew 17.3 ps at SS against
+45.45 ps, clock slew 28.5 ps at TT against 60 ps. Slack and electrical
+failed::
+
+    fail setup/func/SS: -0.034956 ns (at least 0), rst_n to u_gate_input.u_icg/ENA;
+        4 of 4024 endpoints miss, by 0.1026 ns in all
+    fail slew/func/SS: 2016 pins over; worst u_corr.u_tree2.score_q_reg[1]/SE
+    fail port_buffers: 2 ports meet logic with no buffer or pad between: ctl_first, smp_valid
+
+The three other setup misses end at coefficient registers fed by the decode
+of ``cfg_phase``. Both causes, the input gate's enable taken straight from
+the ports and the decode in front of the pin-edge register, are in the landed
+RTL too. Hold passed at SS, TT and FF (+30.5, +16.2, +6.6 ps). The floorplan
+check failed utilization at 60.6% against 58 +/- 2, since the tree and 437
+hold buffers added two points.
+
+Not run: drc and lvs, IR drop, scan stitching.

@@ -60,6 +60,13 @@ What is open
   whole `signoff` run at both levels have not been done. The tile's new
   stages (`make tile-cts tile-route tile-final`) are not part of `make test`
   and have not run on the landed RTL.
+- Findings of the routed trial (run tile-04) that hold for the landed RTL
+  too: the tile's input clock gate takes its enable straight from the ports
+  (`rst_n`, `smp_valid`, `ctl_first`), and the coefficient row is decoded in
+  front of the pin-edge register. Both leave too little of the 630 ps input
+  budget, and the sign-off's setup check missed by 35 ps on four such
+  endpoints. `scan_en` needs a buffer tree (2,016 pins over their slew limit),
+  and `ctl_first` and `smp_valid` meet logic without a port buffer.
 - Coverage is measured but not yet part of CI; it joins at RTL freeze.
 - Two tile mutants survive that no port shows: an extra pipeline clock enable
   and an unreset pipeline valid bit, each masked by the slot's own controls.
