@@ -26,11 +26,11 @@ no DRC marker, setup -30 ps). The top's clock tree and routing, scan
 stitching, hand-off views and the whole sign-off run are open.
 
 Figures below come from `make test` in clean clones of commits df2c3ad and
-3f95354, which gave the same figures (the
-bench, mutant and early sign-off runs, and the flow runs tile-03 and top-01
-recorded in `runs/`), and coverage from a sign-off coverage run on the same
-RTL and benches. Timing is setup at SS (0.63 V, 100 C) with 5% derates and 25 ps of
-uncertainty, after placement with ideal clocks.
+3f95354, which gave the same figures (the bench, mutant and early sign-off
+runs, and the flow runs tile-03 and top-01 recorded in `runs/`), and coverage
+from a sign-off coverage run on the same RTL and benches. Timing is setup at
+SS (0.63 V, 100 C) with 5% derates and 25 ps of uncertainty, after placement
+with ideal clocks.
 
 | Target | Required | Measured | State |
 |---|---|---|---|
