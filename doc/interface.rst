@@ -211,7 +211,8 @@ the wire in between.
    * - ``cfg_phase``
      - in
      - 3
-     - tie-off, the tile's phase p
+     - tie-off, the tile's phase p, which takes effect two cycles after
+       it is applied
    * - ``cfg_template``
      - in
      - 2L

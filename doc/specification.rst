@@ -510,6 +510,11 @@ synchronous reset and the strobe that starts its block (first slot, window
 start, arm, seed start), so that a reset or a clear always reaches the
 registers behind it.
 
+The tile's pin-edge registers are not gated. They load under an enable in
+the data path, because that enable comes from the tile's pins and a clock
+gate would need it ahead of its own early clock, which the input budget
+does not leave.
+
 Floorplan and clocking
 ----------------------
 

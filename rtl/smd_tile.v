@@ -84,48 +84,54 @@ module smd_tile #(
     end
 
     // pin-edge data registers
-    wire input_clk;
-
-    smd_clock_gate u_gate_input (
-        .clk     (core_clk),
-        .en      (~rst_n | smp_valid | ctl_first),
-        .scan_en (scan_en),
-        .gclk    (input_clk)
-    );
+    // these load under an enable in the data path, not behind a clock gate,
+    // because the enable comes from the pins and a gate needs it ahead of
+    // its own early clock
+    wire input_load = ~rst_n | smp_valid | ctl_first;
 
     reg [47:0]               smp_q;
     reg [1:0]                combine_q;
     reg [2*TEMPLATE_LEN-1:0] template_q;
 
-    always @(posedge input_clk) begin
-        smp_q <= smp_data;
-        combine_q <= cfg_combine;
-        template_q <= cfg_template;
+    always @(posedge core_clk) begin
+        if (input_load) begin
+            smp_q <= smp_data;
+            combine_q <= cfg_combine;
+            template_q <= cfg_template;
+        end
     end
 
     // interpolator weights in q1.6, x[j+2] down to x[j-1], every row summing
     // to 64
-    // cfg_phase is a tie-off, so its row is decoded ahead of the pin-edge
-    // register, which keeps the decode off the product paths
-    reg [31:0] coefs;
-
-    always @* begin
-        case (cfg_phase)
-            3'd0: coefs = {8'sd0, 8'sd0, 8'sd64, 8'sd0};
-            3'd1: coefs = {-8'sd1, 8'sd8, 8'sd59, -8'sd2};
-            3'd2: coefs = {-8'sd3, 8'sd18, 8'sd53, -8'sd4};
-            3'd3: coefs = {-8'sd4, 8'sd27, 8'sd45, -8'sd4};
-            3'd4: coefs = {-8'sd4, 8'sd36, 8'sd36, -8'sd4};
-            3'd5: coefs = {-8'sd4, 8'sd45, 8'sd27, -8'sd4};
-            3'd6: coefs = {-8'sd4, 8'sd53, 8'sd18, -8'sd3};
-            default: coefs = {-8'sd2, 8'sd59, 8'sd8, -8'sd1};
+    // cfg_phase is a tie-off, registered at the pin edge and decoded into a
+    // second register, which keeps the decode off the input budget and off
+    // the product paths
+    function [31:0] coef_row(input [2:0] phase);
+        case (phase)
+            3'd0: coef_row = {8'sd0, 8'sd0, 8'sd64, 8'sd0};
+            3'd1: coef_row = {-8'sd1, 8'sd8, 8'sd59, -8'sd2};
+            3'd2: coef_row = {-8'sd3, 8'sd18, 8'sd53, -8'sd4};
+            3'd3: coef_row = {-8'sd4, 8'sd27, 8'sd45, -8'sd4};
+            3'd4: coef_row = {-8'sd4, 8'sd36, 8'sd36, -8'sd4};
+            3'd5: coef_row = {-8'sd4, 8'sd45, 8'sd27, -8'sd4};
+            3'd6: coef_row = {-8'sd4, 8'sd53, 8'sd18, -8'sd3};
+            default: coef_row = {-8'sd2, 8'sd59, 8'sd8, -8'sd1};
         endcase
-    end
+    endfunction
 
+    reg [2:0]  phase_q;
     reg [31:0] coef_q;
 
-    always @(posedge input_clk) begin
-        coef_q <= coefs;
+    always @(posedge core_clk) begin
+        phase_q <= cfg_phase;
+    end
+
+    wire [31:0] coefs = coef_row(phase_q);
+
+    always @(posedge core_clk) begin
+        if (input_load) begin
+            coef_q <= coefs;
+        end
     end
 
     // pipeline clock, running while a slot is in stages 1 to 7

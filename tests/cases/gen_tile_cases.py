@@ -170,8 +170,11 @@ class Stream:
         wait = self.last_slot + BUSY_TAIL + 1 - len(self.cycles)
         if wait > 0:
             self.idle(wait)
-        if phase is not None:
+        if phase is not None and phase != self.phase:
+            # the phase row reaches the coefficient register two cycles
+            # after cfg_phase
             self.phase = phase
+            self.idle(2)
         if combine is not None:
             self.combine = combine
         if template is not None:
