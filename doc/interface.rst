@@ -259,6 +259,10 @@ tile pins in the same cycle as its samples, and the tile delays them to the
 stage that uses them. The top drives every ``ctl_*`` strobe low in a cycle
 with ``smp_valid`` low, and the tile's response to a strobe without a slot is
 not defined.
+``cfg_combine`` and ``cfg_template`` change only while no slot is in the tile,
+because the top writes them only while STATUS.BUSY is low, which is at least
+20 cycles after a read's last slot. The tile's response to a change with a
+slot in its pipeline is not defined.
 
 ``res_data`` is defined as follows. From the second cycle after ``rst_n`` is
 low at the pins it is 0, and the slot at the pins in the first cycle with
