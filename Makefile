@@ -11,14 +11,19 @@ include flow/tile/tile.mk
 
 # tests
 # The sign-off's function checks at both levels, the early constraint checks
-# on each level's placed database, and the floorplan and scan checks.
+# on each level's placed database, and the floorplan and scan checks. The
+# three parts are independent and run side by side.
 SIGNOFF_JOBS := 8
-.PHONY: test test-function test-early
-test: test-function test-early tile-check top-check
+.PHONY: test test-tile test-top test-early
+test:
+	$(MAKE) -j3 --output-sync=target test-tile test-top test-early
+	$(MAKE) tile-check top-check
 
-test-function:
-	signoff run signoff/smd_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/smd_tile.function
-	signoff run signoff/hailar_smd.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/hailar_smd.function
+test-tile:
+	signoff run signoff/smd_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/smd_tile.function
+
+test-top:
+	signoff run signoff/hailar_smd.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/hailar_smd.function
 
 test-early: $(TILE)/placed.odb $(TILE_VIEWS) $(TOP)/placed.odb
 	signoff run signoff/smd_tile.toml --early $(TILE)/placed.odb -j $(SIGNOFF_JOBS)
