@@ -510,10 +510,11 @@ synchronous reset and the strobe that starts its block (first slot, window
 start, arm, seed start), so that a reset or a clear always reaches the
 registers behind it.
 
-The tile's pin-edge registers are not gated. They load under an enable in
-the data path, because that enable comes from the tile's pins and a clock
-gate would need it ahead of its own early clock, which the input budget
-does not leave.
+The tile's pin-edge registers are neither gated nor enabled. Each loads in
+every cycle, so that an input reaches only its own flop within the tile's
+share of the cycle. Outside a slot they hold nothing that a slot reads,
+because the first slot of a read masks the history and the configuration is
+held while a slot is in the tile.
 
 Floorplan and clocking
 ----------------------

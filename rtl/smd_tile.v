@@ -84,21 +84,18 @@ module smd_tile #(
     end
 
     // pin-edge data registers
-    // these load under an enable in the data path, not behind a clock gate,
-    // because the enable comes from the pins and a gate needs it ahead of
-    // its own early clock
-    wire input_load = ~rst_n | smp_valid | ctl_first;
-
+    // these load in every cycle, with no enable, so that no input reaches
+    // more than its own flop. Outside a slot they carry nothing that a slot
+    // reads: the first slot of a read masks the history, and the
+    // configuration is held while a slot is in the tile.
     reg [47:0]               smp_q;
     reg [1:0]                combine_q;
     reg [2*TEMPLATE_LEN-1:0] template_q;
 
     always @(posedge core_clk) begin
-        if (input_load) begin
-            smp_q <= smp_data;
-            combine_q <= cfg_combine;
-            template_q <= cfg_template;
-        end
+        smp_q <= smp_data;
+        combine_q <= cfg_combine;
+        template_q <= cfg_template;
     end
 
     // interpolator weights in q1.6, x[j+2] down to x[j-1], every row summing
@@ -129,9 +126,7 @@ module smd_tile #(
     wire [31:0] coefs = coef_row(phase_q);
 
     always @(posedge core_clk) begin
-        if (input_load) begin
-            coef_q <= coefs;
-        end
+        coef_q <= coefs;
     end
 
     // pipeline clock, running while a slot is in stages 1 to 7
