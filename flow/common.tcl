@@ -105,17 +105,31 @@ proc check_macros {} {
 # Each DFFHQN becomes its SDFH twin in place and keeps its name. SE joins
 # scan_en, and SI takes the flop's own QN until the chains are stitched, so
 # that no input floats and each flop already carries the load of a chain.
+# Flops whose names match SCAN_PLAIN stay plain. These are the synchronizer
+# stages, because a first stage must drive its second stage and nothing else.
 proc swap_scan_flops {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set twins [string map {: " "} $::env(SCAN_SWAP)]
+    set plain_patterns [expr {[info exists ::env(SCAN_PLAIN)] ? $::env(SCAN_PLAIN) : {}}]
     set scan_enable [$block findNet scan_en]
     set swapped 0
+    set kept 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![regexp {^(DFFHQNx\d)_ASAP7_75t_(\w+)$} $master -> plain flavour]} continue
         set twin [dict get $twins $plain]
         set name [$inst getName]
+        set keep 0
+        foreach pattern $plain_patterns {
+            if {[string match $pattern $name]} {
+                set keep 1
+            }
+        }
+        if {$keep} {
+            incr kept
+            continue
+        }
         set clock [[$inst findITerm CLK] getNet]
         set data [[$inst findITerm D] getNet]
         set output [[$inst findITerm QN] getNet]
@@ -129,6 +143,9 @@ proc swap_scan_flops {} {
         incr swapped
     }
     puts "scan flops swapped: $swapped"
+    if {[llength $plain_patterns]} {
+        puts "flops kept plain: $kept"
+    }
 }
 
 # reports

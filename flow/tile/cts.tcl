@@ -37,6 +37,7 @@ puts "slice registers held: [expr {[llength $slots] / 2}]"
 # the six clock gates, each of which gets its own subtree of BUFx12f-class
 # buffers below it.
 set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
+unset_dont_use [get_lib_cells $::env(HOLD_BUFFERS)]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 repair_clock_inverters
@@ -59,10 +60,16 @@ puts "before repair: setup slow [format %.1f [worst_slack -max -corner slow]] ps
     hold slow [format %.1f [worst_slack -min -corner slow]] ps,\
     hold fast [format %.1f [worst_slack -min -corner fast]] ps"
 
+# design rules
+# Case analysis holds scan_en, so its tree from placement is repaired with
+# the case lifted, after the legalizer has moved its loads.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 # repair
 # Hold is repaired with a margin at both corners. The tile's hold inside
 # the flat top reads a few picoseconds worse than alone.
-repair_design
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
     -max_buffer_percent 10 -repair_tns 100
 detailed_placement

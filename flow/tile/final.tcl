@@ -1,8 +1,26 @@
 source flow/common.tcl
 
 read_libraries
-read_db $::env(OUT_DIR)/routed.odb
+read_db $::env(OUT_DIR)/eco.odb
 set block [ord::get_db_block]
+
+# port nets
+# Outputs that synthesis tied together share one net until the chains are
+# stitched, and that net can keep one port's name while it serves another.
+# A netlist would read such a name as the port and give it two drivers, so
+# every port's net is renamed after its port, through a free name first.
+set misnamed {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getName] ne [$bterm getName]} {
+        $net rename "[string map {[ _ ] {}} [$bterm getName]]_port_net"
+        lappend misnamed $bterm
+    }
+}
+foreach bterm $misnamed {
+    [$bterm getNet] rename [$bterm getName]
+}
+puts "final: [llength $misnamed] port nets renamed after their ports"
 
 # fill
 # Every gap in every row gets a filler, so that the wells and rails run
@@ -27,6 +45,18 @@ puts "final: $summary"
 set report [open $::env(OUT_DIR)/final_summary.txt w]
 puts $report $summary
 close $report
+
+# netlist without taps and fill
+# These cells have no Liberty view, so they are named by their masters.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $::env(OUT_DIR)/final.v
 
 write_def $::env(OUT_DIR)/final.def
 write_db $::env(OUT_DIR)/final.odb

@@ -7,12 +7,15 @@ set_parasitic_model
 read_constraints $::env(SDC)
 
 # outline
-# The core holds the cell and tap area of the first placement at L = 40 at
-# 58% utilization, in the plan's proportions of 62 by 92, in whole sites and
-# rows, inside a margin of two rows.
-set placed_area 3397.2
-set utilization 0.58
-set aspect [expr {62.0 / 92.0}]
+# The core is as wide as 3,570 um2 of routed cell and tap area needs at 58.5%
+# utilization, in whole sites. The placed tile, with scan and port buffers,
+# holds about 3,480 um2, so it stays above 56% and the clock tree and hold
+# repair have room below 60%. The height stays at the 345 rows of the first
+# outline, so that the rows of the tile array and the spine channel at the
+# top do not move. A margin of two rows surrounds the core.
+set routed_area 3570.0
+set utilization 0.585
+set core_rows 345
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if {$site ne "NULL"} break
@@ -21,9 +24,8 @@ set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 set site_width [expr {double([$site getWidth]) / $micron}]
 set row_height [expr {double([$site getHeight]) / $micron}]
 set margin [expr {2 * $row_height}]
-set core_area [expr {$placed_area / $utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$site_width * round($routed_area / $utilization / $core_height / $site_width)}]
 set width [expr {$core_width + 2 * $margin}]
 set height [expr {$core_height + 2 * $margin}]
 puts [format "outline %.3f x %.3f um, core %.3f x %.3f um" $width $height $core_width $core_height]

@@ -23,9 +23,40 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 remove_buffers
 global_placement -timing_driven -routability_driven -density 0.68 -pad_left 1 -pad_right 1
 
+# port buffers
+# Every port but the clock and scan_en gets a buffer at its pin. Those of
+# the scan outputs are replaced when the chains are stitched.
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
+
+# scan chains
+# Four chains of equal length are stitched in the order of the global
+# placement. Each starts at scan_in[k] and leaves through a buffer at
+# scan_out[k], which takes the place of the RTL's tie.
+source flow/scan.tcl
+set chains [order_scan_chains [scan_flops] 4 top]
+for {set chain 0} {$chain < 4} {incr chain} {
+    set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set tail [stitch_scan_chain [lindex $chains $chain] $head]
+    drive_scan_port "scan_out\[$chain\]" $tail $::env(PORT_BUFFER)
+}
+write_scan_chains $chains $::env(OUT_DIR)/chains.tsv
+puts "scan chains: [lmap chain $chains {llength $chain}] flops"
+
 # repair
 estimate_parasitics -placement
 repair_design
+
+# scan enable
+# Case analysis holds scan_en, so buffer_ports and repair_design pass over
+# it. Its tree is built with the case lifted, from buffers no larger than
+# BUFx5, since the net is static in both modes and the resizer would pick
+# BUFx16f for its 2,000 loads.
+set large_buffers [get_lib_cells {BUFx6f_* BUFx8_* BUFx10_* BUFx12_* BUFx12f_* BUFx16f_* BUFx24_*}]
+set_dont_use $large_buffers
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+unset_dont_use $large_buffers
 global_connect
 
 # detailed placement

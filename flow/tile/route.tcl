@@ -17,7 +17,9 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
+unset_dont_use [get_lib_cells $::env(HOLD_BUFFERS)]
 
+# slices
 set slots {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM"} {
@@ -38,8 +40,8 @@ proc report_corners {stage} {
 }
 
 # global route
-# Signals and the clock stay on M2 to M6, because M7 and above belong to
-# the top. An overflow stops the stage here.
+# Signals use M2 to M6 and the clock M4 to M6, because M7 and above belong
+# to the top. An overflow stops the stage here.
 set max_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$max_layer \
     -clock $::env(MIN_CLOCK_LAYER)-$max_layer
@@ -48,7 +50,11 @@ pin_access
 global_route -congestion_report_file $::env(OUT_DIR)/route_congestion.rpt -verbose
 
 # repair at global route
+# The constraints are read again once wires are estimated, so that the port
+# budgets count from the mean arrival with wires.
 estimate_parasitics -global_routing
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
 report_corners "global route"
 repair_design
 global_route -start_incremental
@@ -81,8 +87,10 @@ if {$moved} {
 # nothing to judge and no diodes are inserted.
 
 # detailed route
+set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
+set_thread_count $::env(THREADS)
 write_db $::env(OUT_DIR)/routed.odb
 write_def $::env(OUT_DIR)/routed.def
 
@@ -92,6 +100,10 @@ write_def $::env(OUT_DIR)/routed.def
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OUT_DIR)/routed.spef
+read_spef -corner slow $::env(OUT_DIR)/routed.spef
+read_spef -corner fast $::env(OUT_DIR)/routed.spef
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(OUT_DIR)/routed.spef
 read_spef -corner fast $::env(OUT_DIR)/routed.spef
 

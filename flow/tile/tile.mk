@@ -49,68 +49,55 @@ $(TILE)/pdn.odb: $(TILE)/pdn.hash
 	@$(TILE_ENV) $(OPENROAD) -exit -log $(TILE)/pdn.log flow/tile/pdn.tcl
 
 # placement
+# Every port but the clock and scan_en gets this buffer at its pin.
+TILE_PORT_BUFFER := BUFx2_ASAP7_75t_L
+
 $(TILE)/place.hash: $(TILE)/pdn.odb FORCE
-	$(call stamp,$(TILE)/pdn.odb flow/common.tcl flow/tile/place.tcl flow/tile/slices.tcl $(TILE_SDC),\
-	  $(SCAN_SWAP) $(REPAIR_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	$(call stamp,$(TILE)/pdn.odb flow/common.tcl flow/scan.tcl flow/tile/place.tcl flow/tile/slices.tcl $(TILE_SDC),\
+	  $(SCAN_SWAP) $(REPAIR_DONT_USE) $(TILE_PORT_BUFFER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(TILE)/placed.odb: $(TILE)/place.hash
 	@echo openroad $@
-	@$(TILE_ENV) SCAN_SWAP='$(SCAN_SWAP)' REPAIR_DONT_USE='$(REPAIR_DONT_USE)' \
+	@$(TILE_ENV) SCAN_SWAP='$(SCAN_SWAP)' REPAIR_DONT_USE='$(REPAIR_DONT_USE)' PORT_BUFFER=$(TILE_PORT_BUFFER) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  $(OPENROAD) -exit -log $(TILE)/place.log flow/tile/place.tcl
+
+$(TILE)/chains.tsv: $(TILE)/placed.odb
 
 # floorplan targets
 tile-check: $(TILE)/placed.odb
 	TILE_DB=$< SLICES=$(TILE)/slices.tsv MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  $(OPENROAD) -exit checks/tile_floorplan.tcl
 
-# timing views and abstract
+# corners
 TT_LIBS := $(call corner_libs,TT)
 FAST_LIBS := $(call corner_libs,FF)
-TILE_VIEWS := $(foreach corner,SS TT FF,$(TILE)/smd_tile_$(corner).lib)
-.PHONY: tile-views
-tile-views: $(TILE_VIEWS)
-
-$(TILE)/views.hash: $(TILE)/placed.odb FORCE
-	$(call stamp,$(TILE)/placed.odb flow/common.tcl flow/tile/views.tcl $(TILE_SDC))
-
-$(TILE)/smd_tile_SS.lib: $(TILE)/views.hash | $(SLOW_LIBS)
-	@echo openroad $@
-	@$(TILE_ENV) CORNER=SS CORNER_LIBS='$(SLOW_LIBS)' \
-	  $(OPENROAD) -exit -log $(TILE)/views_SS.log flow/tile/views.tcl
-
-$(TILE)/smd_tile_TT.lib: $(TILE)/views.hash | $(TT_LIBS)
-	@echo openroad $@
-	@$(TILE_ENV) CORNER=TT CORNER_LIBS='$(TT_LIBS)' \
-	  $(OPENROAD) -exit -log $(TILE)/views_TT.log flow/tile/views.tcl
-
-$(TILE)/smd_tile_FF.lib: $(TILE)/views.hash | $(FAST_LIBS)
-	@echo openroad $@
-	@$(TILE_ENV) CORNER=FF CORNER_LIBS='$(FAST_LIBS)' \
-	  $(OPENROAD) -exit -log $(TILE)/views_FF.log flow/tile/views.tcl
-
-$(TILE)/smd_tile.lef: $(TILE)/smd_tile_SS.lib
 
 # clock tree
 CLOCK_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
 CLOCK_BUFFERS := BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 MIN_CLOCK_LAYER := M4
-SETUP_MARGIN := 0
+SETUP_MARGIN := 10
 HOLD_MARGIN := 10
+# The kit's delay cells are freed for hold repair, which takes the buffer
+# with the most delay for its area.
+HOLD_BUFFERS := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 TILE_CORNERS_ENV := FAST_LIBS='$(FAST_LIBS)' MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) MIN_CLOCK_LAYER=$(MIN_CLOCK_LAYER) \
-  REPAIR_DONT_USE='$(REPAIR_DONT_USE)' SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+  REPAIR_DONT_USE='$(REPAIR_DONT_USE)' HOLD_BUFFERS='$(HOLD_BUFFERS)' \
+  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
 
-.PHONY: tile-cts tile-route tile-final tile-final-check
+.PHONY: tile-cts tile-route tile-eco tile-final tile-final-check
 tile-cts: $(TILE)/cts.odb
 tile-route: $(TILE)/routed.odb
+tile-eco: $(TILE)/eco.odb
 tile-final: $(TILE)/final.gds
 
 $(TILE)/cts.hash: $(TILE)/placed.odb FORCE
 	$(call stamp,$(TILE)/placed.odb flow/common.tcl flow/tile/cts.tcl $(TILE_SDC),\
 	  $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(MIN_CLOCK_LAYER) $(SETUP_MARGIN) $(HOLD_MARGIN) \
-	  $(REPAIR_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	  $(REPAIR_DONT_USE) $(HOLD_BUFFERS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(TILE)/cts.odb: $(TILE)/cts.hash | $(SLOW_LIBS) $(FAST_LIBS)
 	@echo openroad $@
@@ -120,18 +107,35 @@ $(TILE)/cts.odb: $(TILE)/cts.hash | $(SLOW_LIBS) $(FAST_LIBS)
 
 # routing
 # The platform's own adjustment of a quarter of every layer's tracks.
+# Detailed routing alone runs on eight threads.
 ROUTE_ADJUSTMENT := 0.25
+ROUTE_THREADS := 8
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(TILE)/route.hash: $(TILE)/cts.odb FORCE
 	$(call stamp,$(TILE)/cts.odb flow/common.tcl flow/tile/route.tcl $(TILE_SDC) $(RCX_RULES),\
 	  $(ROUTE_ADJUSTMENT) $(MIN_CLOCK_LAYER) $(SETUP_MARGIN) $(HOLD_MARGIN) \
-	  $(REPAIR_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+	  $(REPAIR_DONT_USE) $(HOLD_BUFFERS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(TILE)/routed.odb: $(TILE)/route.hash | $(SLOW_LIBS) $(FAST_LIBS)
 	@echo openroad $@
-	@$(TILE_ENV) $(TILE_CORNERS_ENV) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) RCX_RULES=$(RCX_RULES) \
+	@$(TILE_ENV) $(TILE_CORNERS_ENV) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_THREADS=$(ROUTE_THREADS) \
+	  RCX_RULES=$(RCX_RULES) \
 	  $(OPENROAD) -exit -log $(TILE)/route.log flow/tile/route.tcl
+
+$(TILE)/routed.spef: $(TILE)/routed.odb
+
+# engineering change
+# The last setup, hold and slew misses of the routed database are repaired
+# in place, and the changed nets routed again.
+$(TILE)/eco.hash: $(TILE)/routed.odb FORCE
+	$(call stamp,$(TILE)/routed.odb $(TILE)/routed.spef flow/common.tcl flow/tile/eco.tcl $(TILE_SDC),\
+	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(REPAIR_DONT_USE) $(HOLD_BUFFERS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(TILE)/eco.odb: $(TILE)/eco.hash | $(SLOW_LIBS) $(FAST_LIBS)
+	@echo openroad $@
+	@$(TILE_ENV) $(TILE_CORNERS_ENV) RCX_RULES=$(RCX_RULES) \
+	  $(OPENROAD) -exit -log $(TILE)/eco.log flow/tile/eco.tcl
 
 # fill and stream
 # Only the plain fillers are used, because decap cells placed after routing
@@ -142,15 +146,15 @@ CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_EXE ?= python3
 
-$(TILE)/final.hash: $(TILE)/routed.odb FORCE
-	$(call stamp,$(TILE)/routed.odb flow/common.tcl flow/tile/final.tcl,$(FILL_CELLS))
+$(TILE)/final.hash: $(TILE)/eco.odb FORCE
+	$(call stamp,$(TILE)/eco.odb flow/common.tcl flow/tile/final.tcl,$(FILL_CELLS))
 
 $(TILE)/final.odb: $(TILE)/final.hash
 	@echo openroad $@
 	@$(TILE_ENV) FILL_CELLS='$(FILL_CELLS)' \
 	  $(OPENROAD) -exit -log $(TILE)/final.log flow/tile/final.tcl
 
-$(TILE)/final.def: $(TILE)/final.odb
+$(TILE)/final.def $(TILE)/final.v: $(TILE)/final.odb
 
 # The technology file is written with the LEF paths counted from the DEF's
 # folder, because KLayout reads them from there and otherwise streams the
@@ -170,3 +174,35 @@ $(TILE)/final.gds: $(TILE)/final.def $(TILE)/final.lyt $(CELL_GDS)
 tile-final-check: $(TILE)/final.odb
 	TILE_DB=$< SLICES=$(TILE)/slices.tsv MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  $(OPENROAD) -exit checks/tile_floorplan.tcl
+
+# hand-off views
+# Each corner's Liberty, parasitics and insertion delay come from the final
+# database in a session of its own. The views are written from the
+# functional SDC without its driving cells.
+TILE_VIEWS := $(foreach corner,SS TT FF,$(TILE)/smd_tile_$(corner).lib)
+TILE_VIEW_SDC := $(TILE)/smd_tile_view.sdc
+.PHONY: tile-views tile-handoff
+tile-views: $(TILE_VIEWS)
+tile-handoff: $(TILE_VIEWS) $(TILE)/smd_tile.lef $(TILE)/final.gds $(TILE)/final.v \
+  $(TILE)/smd_tile_func.sdc $(TILE)/smd_tile_shift.sdc
+
+$(TILE_VIEW_SDC): $(TILE_SDC)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TILE)/smd_tile_%.sdc: constraints/smd_tile_%.sdc
+	cp $< $@
+
+$(TILE)/views.hash: $(TILE)/final.odb FORCE
+	$(call stamp,$(TILE)/final.odb flow/common.tcl flow/tile/views.tcl $(TILE_SDC) $(RCX_RULES))
+
+define tile_view
+$(TILE)/smd_tile_$(1).lib: $(TILE)/views.hash $(TILE_VIEW_SDC) | $(2)
+	@echo openroad $$@
+	@$$(TILE_ENV) CORNER=$(1) CORNER_LIBS='$(2)' VIEW_SDC=$(TILE_VIEW_SDC) RCX_RULES=$(RCX_RULES) \
+	  $$(OPENROAD) -exit -log $(TILE)/views_$(1).log flow/tile/views.tcl
+endef
+$(eval $(call tile_view,SS,$(SLOW_LIBS)))
+$(eval $(call tile_view,TT,$(TT_LIBS)))
+$(eval $(call tile_view,FF,$(FAST_LIBS)))
+
+$(TILE)/smd_tile.lef: $(TILE)/smd_tile_SS.lib

@@ -2,25 +2,42 @@ source flow/common.tcl
 
 # One corner in each session: with several corners loaded, the fast view gets
 # the slow corner's clock-to-output and hides hold misses at the top.
-read_lef $::env(TECH_LEF)
-foreach lef $::env(CELL_LEFS) {
-    read_lef $lef
-}
+set corner $::env(CORNER)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env(CORNER_LIBS) {
     read_liberty $lib
 }
-read_db $::env(OUT_DIR)/placed.odb
-set_parasitic_model
-read_constraints $::env(SDC)
+read_db $::env(OUT_DIR)/final.odb
 
-# The model would otherwise count the port driving cell into every arc, so
-# the ports are given ideal drivers here.
-set_drive 0 [all_inputs]
+# parasitics
+# The kit has one set of extraction rules, so every corner's file holds the
+# same values. The file is read again after the constraints, because a
+# load set after the parasitics is timed wrongly until they are read anew.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OUT_DIR)/smd_tile_$corner.spef
+read_spef $::env(OUT_DIR)/smd_tile_$corner.spef
 
-estimate_parasitics -placement
-write_timing_model -library_name smd_tile_$::env(CORNER) $::env(OUT_DIR)/smd_tile_$::env(CORNER).lib
+# constraints
+# The view's SDC lacks set_driving_cell, because the model would count the
+# port's driving cell into every arc.
+set ::clock_tree_built 1
+read_constraints $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(OUT_DIR)/smd_tile_$corner.spef
 
-if {$::env(CORNER) eq "SS"} {
+write_timing_model -library_name smd_tile_$corner $::env(OUT_DIR)/smd_tile_$corner.lib
+
+# insertion delay
+# The top's tree balances its own registers against the mean arrival at the
+# tile's registers, which the model carries in its clock-to-output and setup
+# arcs.
+set latency $::env(OUT_DIR)/smd_tile_${corner}_latency.txt
+set report [open $latency w]
+puts $report [format "%s mean insertion delay %.1f ps" $corner [mean_clock_arrival core_clk]]
+close $report
+report_clock_latency >> $latency
+
+if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/smd_tile.lef
 }

@@ -1,0 +1,198 @@
+source flow/common.tcl
+
+# corners
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(OUT_DIR)/routed.odb
+set block [ord::get_db_block]
+set_parasitic_model
+set_wire_rc -clock -layer M5
+set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
+unset_dont_use [get_lib_cells $::env(HOLD_BUFFERS)]
+
+# routed parasitics
+# They are read before the constraints, so that the port budgets count from
+# the mean arrival with wires, and again after, for the port loads.
+read_spef -corner slow $::env(OUT_DIR)/routed.spef
+read_spef -corner fast $::env(OUT_DIR)/routed.spef
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(OUT_DIR)/routed.spef
+read_spef -corner fast $::env(OUT_DIR)/routed.spef
+
+# Slew and capacitance are counted with scan_en's case lifted, so that its
+# tree is judged too.
+proc misses {} {
+    set setup [worst_slack -max -corner slow]
+    set hold [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
+    unset_case_analysis [get_ports scan_en]
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    set_case_analysis 0 [get_ports scan_en]
+    return [list $setup $hold $slew $capacitance]
+}
+
+lassign [misses] setup hold slew capacitance
+puts [format "eco before: setup %.1f ps, hold %.1f ps, slew misses %d, capacitance misses %d" \
+    $setup $hold $slew $capacitance]
+if {$setup >= 0 && $hold >= 0 && !$slew && !$capacitance} {
+    puts "eco: nothing to repair"
+    set report [open $::env(OUT_DIR)/eco_summary.txt w]
+    puts $report "nothing to repair"
+    close $report
+    write_db $::env(OUT_DIR)/eco.odb
+    exit
+}
+
+# state before the edits
+# Each instance's master and place and each net's pins are kept, so that
+# only what the repair touches is placed and routed again.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+
+array set master_before {}
+array set place_before {}
+foreach inst [$block getInsts] {
+    set master_before([$inst getName]) [[$inst getMaster] getName]
+    set place_before([$inst getName]) [$inst getLocation]
+}
+array set pins_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        set pins_before([$net getName]) [net_pins $net]
+    }
+}
+
+# The slice registers stay as they are, since they may not move and a
+# larger size could overlap a neighbour.
+set slices {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        lappend slices [$inst getName]
+    }
+}
+set_dont_touch [get_cells $slices]
+
+# repair
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+    -max_buffer_percent 2 -repair_tns 100
+
+# Hold repair skips an endpoint whose driver also feeds a setup-critical
+# path, such as first_q_reg behind the ctl_first port buffer. Each such
+# endpoint with 40 ps of setup slack to spare gets a delay cell of its own in
+# front of its pin, up to three.
+# insert_buffer crashes here unless it is given the names of the new cell
+# and net.
+set delay_cell HB2xp67_ASAP7_75t_R
+set added 0
+for {set round 0} {$round < 3} {incr round} {
+    set late {}
+    foreach pin [all_registers -data_pins] {
+        set slack [get_property $pin slack_min]
+        if {$slack eq "" || $slack >= $::env(HOLD_MARGIN) / 2.0} continue
+        if {[get_property $pin slack_max] > 40} {
+            lappend late $pin
+        }
+    }
+    if {![llength $late]} break
+    foreach pin $late {
+        incr added
+        insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+            -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+    }
+    puts "eco: delay cells in front of [llength $late] pins"
+}
+
+# legalization
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists master_before($name)] || $master_before($name) ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# rerouting
+# Every net whose pins changed, or which reaches a cell that was added,
+# resized or moved, loses its wires and is routed again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName] &&
+        $place_before($name) eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend touched $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+        lappend touched $net
+    }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/eco_congestion.rpt
+detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+
+set moved 0
+foreach name $slices {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getLocation] ne $place_before($name) || [$inst getPlacementStatus] ne "FIRM"} {
+        incr moved
+    }
+}
+if {$moved} {
+    error "$moved slice registers left their slots"
+}
+write_db $::env(OUT_DIR)/eco.odb
+
+# reports
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OUT_DIR)/eco.spef
+read_spef -corner slow $::env(OUT_DIR)/eco.spef
+read_spef -corner fast $::env(OUT_DIR)/eco.spef
+lassign [misses] setup hold slew capacitance
+set summary [format "setup %.1f ps, hold %.1f ps, slew misses %d, capacitance misses %d, drc %d, nets routed again %d" \
+    $setup $hold $slew $capacitance $violations [llength $touched]]
+puts "eco: $summary"
+set report [open $::env(OUT_DIR)/eco_summary.txt w]
+puts $report $summary
+close $report
