@@ -8,6 +8,7 @@ $(shell test -e build || mkdir build)
 include flow/settings.mk
 include flow/tile/tile.mk
 -include flow/top/top.mk
+include checks/checks.mk
 
 # tests
 # The sign-off's function checks at both levels, the early constraint checks
@@ -17,7 +18,7 @@ SIGNOFF_JOBS := 8
 .PHONY: test test-tile test-top test-early
 test:
 	$(MAKE) -j3 --output-sync=target test-tile test-top test-early
-	$(MAKE) tile-check top-check
+	$(MAKE) tile-check top-check TOP=$(TOP_EARLY) TILE_VIEW_DIR=$(TILE_EARLY)
 
 test-tile:
 	signoff run signoff/smd_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/smd_tile.function
@@ -25,9 +26,49 @@ test-tile:
 test-top:
 	signoff run signoff/hailar_smd.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/hailar_smd.function
 
-test-early: $(TILE)/placed.odb $(TILE_VIEWS) $(TOP)/placed.odb
+# CI stops at placement, so the top's early flow is built in a folder of its
+# own from tile views of the placed tile, with estimated wires and ideal
+# clocks.
+TILE_EARLY := $(TILE)/early
+TOP_EARLY := build/top_early
+TILE_EARLY_VIEWS := $(foreach corner,SS TT FF,$(TILE_EARLY)/smd_tile_$(corner).lib)
+
+test-early: $(TILE)/placed.odb $(TILE_EARLY_VIEWS)
+	$(MAKE) top-place TOP=$(TOP_EARLY) TILE_VIEW_DIR=$(TILE_EARLY)
 	signoff run signoff/smd_tile.toml --early $(TILE)/placed.odb -j $(SIGNOFF_JOBS)
-	signoff run signoff/hailar_smd.toml --early $(TOP)/placed.odb -j $(SIGNOFF_JOBS)
+	signoff run signoff/hailar_smd.toml --early $(TOP_EARLY)/placed.odb -D tile_views=$(TILE_EARLY) \
+	  -j $(SIGNOFF_JOBS)
+
+$(TILE_EARLY)/views.hash: $(TILE)/placed.odb FORCE
+	$(call stamp,$(TILE)/placed.odb flow/common.tcl flow/tile/early_views.tcl $(TILE_SDC))
+
+define early_view
+$(TILE_EARLY)/smd_tile_$(1).lib: $(TILE_EARLY)/views.hash | $(2)
+	@echo openroad $$@
+	@$$(TILE_ENV) CORNER=$(1) CORNER_LIBS='$(2)' VIEW_DIR=$(TILE_EARLY) \
+	  $$(OPENROAD) -exit -log $(TILE_EARLY)/views_$(1).log flow/tile/early_views.tcl
+endef
+$(eval $(call early_view,SS,$(SLOW_LIBS)))
+$(eval $(call early_view,TT,$(TT_LIBS)))
+$(eval $(call early_view,FF,$(FAST_LIBS)))
+
+$(TILE_EARLY)/smd_tile.lef: $(TILE_EARLY)/smd_tile_SS.lib
+
+# sign-off
+# Both levels are rebuilt to GDS and hand-off views, the sign-off runs whole
+# at the tile and then at the top, and the project's own checks follow. Every
+# part runs even when an earlier one fails, and the target fails at the end
+# if any did. SIGNOFF OPEN, where every miss is listed as pending, counts as
+# run.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) tile-handoff || status=1; \
+	signoff run signoff/smd_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) top-handoff || status=1; \
+	signoff run signoff/hailar_smd.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # pictures for the run records
 .PHONY: pictures

@@ -1,7 +1,30 @@
 # scan
 # Each level has four scan inputs and four outputs, and every flop is a scan
-# flop whose SE, like every clock gate's, is on scan_en. Chains are stitched
-# after the clock tree, so their order is not judged here.
+# flop whose SE, like every clock gate's, is on scan_en or on its buffer tree.
+# Synchronizer flops (inside a u_sync_* instance) may stay plain, so that no
+# chain passes through one. The chains themselves are judged by
+# checks/scan_chains.tcl.
+proc buffered_from {net port} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port && [$bterm getIoType] eq "INPUT"} {
+                return 1
+            }
+        }
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
 proc check_scan {block} {
     set ports {}
     foreach term [$block getBTerms] {
@@ -13,6 +36,7 @@ proc check_scan {block} {
 
     set enable [$block findNet scan_en]
     set flops 0
+    set synchronizers 0
     set wrong {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -20,6 +44,10 @@ proc check_scan {block} {
         set name [$master getName]
         set pin [$inst findITerm SE]
         if {[string match DLL* $name]} continue
+        if {[regexp {(^|[./])u_sync_} [$inst getName]] && [string match DFFHQN* $name]} {
+            incr synchronizers
+            continue
+        }
         if {![string match ICG* $name]} {
             incr flops
             if {![string match SDFH* $name]} {
@@ -27,10 +55,10 @@ proc check_scan {block} {
                 continue
             }
         }
-        if {$pin eq "NULL" || $enable eq "NULL" || [$pin getNet] ne $enable} {
+        if {$pin eq "NULL" || $enable eq "NULL" || ![buffered_from [$pin getNet] scan_en]} {
             lappend wrong [$inst getName]
         }
     }
     verdict scan_flops [expr {$flops && ![llength $wrong]}] \
-        "[llength $wrong] of $flops flops and clock gates not scan-ready [lrange $wrong 0 4]"
+        "[llength $wrong] of $flops flops, $synchronizers plain synchronizer flops and the clock gates not scan-ready [lrange $wrong 0 4]"
 }

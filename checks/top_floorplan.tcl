@@ -82,11 +82,20 @@ foreach net [$block getNets] {
             }
         }
     }
+    # A routed wire is read point by point, because its bounding box does not
+    # reach Tcl. Any wire that enters the notch ends inside it, since the
+    # notch lies against two edges of the die.
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        set bbox [$wire getBBox]
-        if {$bbox ne "NULL" && [overlaps $bbox $notch_x $notch_y [$die xMax] [$die yMax]]} {
-            lappend inside "[$net getName] wire"
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$code ni [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} continue
+            lassign [$decoder getPoint] x y
+            if {$x > $notch_x && $y > $notch_y} {
+                lappend inside "[$net getName] wire"
+                break
+            }
         }
     }
 }
@@ -271,6 +280,12 @@ foreach net [$block getNets] {
     while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
         if {$code in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
             if {[[$decoder getLayer] getRoutingLevel] > [[$tech findLayer M7] getRoutingLevel]} {
+                lappend high [$net getName]
+                break
+            }
+        }
+        if {$code == $odb::dbWireDecoder_TECH_VIA} {
+            if {[[[$decoder getTechVia] getTopLayer] getRoutingLevel] > [[$tech findLayer M7] getRoutingLevel]} {
                 lappend high [$net getName]
                 break
             }

@@ -1,0 +1,157 @@
+CHECKS := build/checks
+CHECKS_PARTS = $(CHECKS)/parts
+CHECKS_WORK = $(CHECKS)/work
+
+# inputs
+# Every check reads the final databases, netlists, parasitics and chain
+# lists of both levels. Each can be pointed elsewhere from make's command
+# line.
+CHECK_TILE_DB ?= $(TILE)/final.odb
+CHECK_TOP_DB ?= $(TOP)/final.odb
+CHECK_TILE_SLICES ?= $(TILE)/slices.tsv
+CHECK_TILE_SYNTH ?= $(TILE)/synth.v
+CHECK_TOP_SYNTH ?= $(TOP)/synth.v
+CHECK_TILE_NETLIST ?= $(TILE)/final.v
+CHECK_TOP_NETLIST ?= $(TOP)/final.v
+CHECK_TILE_CHAINS ?= $(TILE)/chains.tsv
+CHECK_TOP_CHAINS ?= $(TOP)/chains.tsv
+CHECK_TILE_SPEF_SS ?= $(TILE)/smd_tile_SS.spef
+CHECK_TILE_SPEF_FF ?= $(TILE)/smd_tile_FF.spef
+CHECK_TOP_SPEF_SS ?= $(TOP)/hailar_smd_SS.spef
+CHECK_TOP_SPEF_FF ?= $(TOP)/hailar_smd_FF.spef
+CHECK_TOP_SDC ?= $(TOP_SDC)
+
+SKEW_LIMIT_PS := 100
+CHAINS_PER_LEVEL := 4
+SRAM_MODEL := tb/fakeram_256x128.v
+ALL_RTL = $(sort $(TOP_RTL) $(TILE_RTL))
+STA = sta -no_init -no_splash -threads $(THREADS)
+
+# $(call part,NAME,COMMAND) runs COMMAND into a part of a report and ends the
+# part with the command's exit status.
+define part
+@$(2) > $(CHECKS_PARTS)/$(1).txt 2>&1; echo "status $$?" >> $(CHECKS_PARTS)/$(1).txt
+
+endef
+
+.PHONY: checks checks-prepare cell-models flat-sessions flat-timing flat-skew floorplan-checks \
+  slvt-share scan-chains scan-shift four-state checks-selftest
+
+# all checks
+# Every group runs even after another has failed, and the umbrella fails at
+# the end if any did.
+CHECK_GROUPS := floorplan-checks slvt-share scan-chains four-state scan-shift "flat-timing flat-skew"
+checks:
+	@status=0; \
+	for group in $(CHECK_GROUPS); do \
+	  $(MAKE) --no-print-directory -k $$group || status=1; \
+	done; \
+	grep -h -E '^[a-z_]+: (pass|FAIL)$$' $(CHECKS)/*.txt; \
+	exit $$status
+
+checks-prepare:
+	@mkdir -p $(CHECKS_PARTS) $(CHECKS_WORK)
+
+# floorplan targets
+floorplan-checks: checks-prepare
+	@rm -f $(CHECKS_PARTS)/tile_floorplan.txt $(CHECKS_PARTS)/top_floorplan.txt
+	$(call part,tile_floorplan,TILE_DB=$(CHECK_TILE_DB) SLICES=$(CHECK_TILE_SLICES) \
+	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) $(OPENROAD) -exit checks/tile_floorplan.tcl)
+	$(call part,top_floorplan,TOP_DB=$(CHECK_TOP_DB) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
+	  $(OPENROAD) -exit checks/top_floorplan.tcl)
+	@status=0; \
+	checks/collect.sh $(CHECKS)/tile_floorplan.txt $(CHECKS_PARTS)/tile_floorplan.txt || status=1; \
+	checks/collect.sh $(CHECKS)/top_floorplan.txt $(CHECKS_PARTS)/top_floorplan.txt || status=1; \
+	exit $$status
+
+slvt-share: checks-prepare
+	@rm -f $(CHECKS_PARTS)/slvt_share_*.txt
+	$(call part,slvt_share_tile,DATABASE=$(CHECK_TILE_DB) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+	  $(OPENROAD) -exit checks/slvt_share.tcl)
+	$(call part,slvt_share_top,DATABASE=$(CHECK_TOP_DB) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+	  $(OPENROAD) -exit checks/slvt_share.tcl)
+	@checks/collect.sh $(CHECKS)/slvt_share.txt $(CHECKS_PARTS)/slvt_share_tile.txt $(CHECKS_PARTS)/slvt_share_top.txt
+
+# scan chains
+scan-chains: checks-prepare
+	@rm -f $(CHECKS_PARTS)/scan_chains_*.txt
+	$(call part,scan_chains_tile,DATABASE=$(CHECK_TILE_DB) CHAINS=$(CHECK_TILE_CHAINS) \
+	  CHAINS_PER_LEVEL=$(CHAINS_PER_LEVEL) $(OPENROAD) -exit checks/scan_chains.tcl)
+	$(call part,scan_chains_top,DATABASE=$(CHECK_TOP_DB) CHAINS=$(CHECK_TOP_CHAINS) \
+	  CHAINS_PER_LEVEL=$(CHAINS_PER_LEVEL) $(OPENROAD) -exit checks/scan_chains.tcl)
+	@checks/collect.sh $(CHECKS)/scan_chains.txt $(CHECKS_PARTS)/scan_chains_tile.txt $(CHECKS_PARTS)/scan_chains_top.txt
+
+# cell models
+# Written afresh for the netlists at hand, and for the clock gate that the
+# RTL instantiates.
+CELL_MODELS = $(CHECKS_WORK)/cells.v
+MODEL_NETLISTS = rtl/smd_clock_gate.v $(wildcard $(CHECK_TILE_SYNTH) $(CHECK_TOP_SYNTH) $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST))
+
+cell-models: checks-prepare | $(SLOW_LIBS)
+	@python3 checks/cell_models.py --liberty $(SLOW_LIBS) --netlist $(MODEL_NETLISTS) --output $(CELL_MODELS)
+
+# four-state reset simulation
+FOUR_STATE_RUNS := tile_rtl tile_synth tile_final top_rtl top_synth top_final
+FOUR_STATE_TILE = -s four_state_tile_tb tb/four_state/tile_tb.v $(CELL_MODELS)
+FOUR_STATE_TOP = -s four_state_top_tb tb/four_state/top_tb.v $(CELL_MODELS) $(SRAM_MODEL)
+four_state_tile_rtl = $(FOUR_STATE_TILE) $(TILE_RTL)
+four_state_tile_synth = $(FOUR_STATE_TILE) $(CHECK_TILE_SYNTH)
+four_state_tile_final = $(FOUR_STATE_TILE) $(CHECK_TILE_NETLIST)
+four_state_top_rtl = $(FOUR_STATE_TOP) $(ALL_RTL)
+four_state_top_synth = $(FOUR_STATE_TOP) $(CHECK_TOP_SYNTH) $(CHECK_TILE_SYNTH)
+four_state_top_final = $(FOUR_STATE_TOP) $(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST)
+
+four-state: cell-models
+	@rm -f $(CHECKS_PARTS)/four_state_*.txt
+	$(foreach run,$(FOUR_STATE_RUNS),$(call part,four_state_$(run),checks/run_bench.sh four_state_$(run) $(CHECKS_WORK) $(four_state_$(run))))
+	@checks/collect.sh $(CHECKS)/four_state.txt $(foreach run,$(FOUR_STATE_RUNS),$(CHECKS_PARTS)/four_state_$(run).txt)
+
+# shift simulation
+# Both levels shift through their final netlists, the top with every tile
+# as its own final netlist. Chain lengths come from the chain lists.
+SHIFT_LEVELS := tile top
+SHIFT_INPUTS = $(CHECKS_WORK) $(CELL_MODELS) $(SRAM_MODEL) $(CHECK_TILE_CHAINS) $(CHECK_TILE_NETLIST) \
+  $(CHECK_TOP_CHAINS) $(CHECK_TOP_NETLIST)
+
+scan-shift: cell-models
+	@rm -f $(CHECKS_PARTS)/scan_shift_*.txt
+	$(foreach level,$(SHIFT_LEVELS),$(call part,scan_shift_$(level),checks/scan_shift.sh $(level) $(SHIFT_INPUTS)))
+	@checks/collect.sh $(CHECKS)/scan_shift.txt $(foreach level,$(SHIFT_LEVELS),$(CHECKS_PARTS)/scan_shift_$(level).txt)
+
+# flat timing and skew
+# One sta session a corner reads both levels' final netlists and
+# parasitics. Setup and hold are judged at SS, hold at FF, and skew at both.
+FLAT_CORNERS := SS FF
+flat_checks_SS := setup hold
+flat_checks_FF := hold
+flat_libs_SS = $(SLOW_LIBS)
+flat_libs_FF = $(FAST_LIBS)
+
+define flat_session
+@CORNER=$(1) TIMING_CHECKS='$(flat_checks_$(1))' CORNER_LIBS='$(flat_libs_$(1))' SRAM_LIB=$(SRAM_LIB) TOP_NETLIST=$(CHECK_TOP_NETLIST) TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF_$(1)) TILE_SPEF=$(CHECK_TILE_SPEF_$(1)) SDC=$(CHECK_TOP_SDC) SKEW_LIMIT_PS=$(SKEW_LIMIT_PS) OUT_DIR=$(CHECKS_WORK) $(STA) -exit checks/flat_timing.tcl > $(CHECKS_PARTS)/flat_session_$(1).txt 2>&1; echo "status $$?" >> $(CHECKS_PARTS)/flat_session_$(1).txt
+@for name in timing skew; do { grep -s . $(CHECKS_WORK)/flat_$${name}_$(1).txt || grep -m3 -i -E "^error|could not" $(CHECKS_PARTS)/flat_session_$(1).txt | sed 's/^/could not run: /'; tail -1 $(CHECKS_PARTS)/flat_session_$(1).txt; } > $(CHECKS_PARTS)/flat_$${name}_$(1).txt; done
+
+endef
+
+flat-sessions: checks-prepare | $(SLOW_LIBS) $(FAST_LIBS)
+	@rm -f $(CHECKS_PARTS)/flat_*.txt $(CHECKS_WORK)/flat_*.txt
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(corner)))
+
+flat-timing: flat-sessions
+	@checks/collect.sh $(CHECKS)/flat_timing.txt $(foreach corner,$(FLAT_CORNERS),$(CHECKS_PARTS)/flat_timing_$(corner).txt)
+
+flat-skew: flat-sessions
+	@checks/collect.sh $(CHECKS)/flat_skew.txt $(foreach corner,$(FLAT_CORNERS),$(CHECKS_PARTS)/flat_skew_$(corner).txt)
+
+# self-test
+# Every check must fail on a bad input made from its own good one.
+SELFTEST := build/checks_selftest
+SELFTEST_CHECKS :=
+checks-selftest: | $(SLOW_LIBS) $(FAST_LIBS)
+	@SELFTEST=$(SELFTEST) SELFTEST_CHECKS='$(SELFTEST_CHECKS)' MAKE='$(MAKE)' OPENROAD='$(OPENROAD)' \
+	  TILE_DB=$(CHECK_TILE_DB) TOP_DB=$(CHECK_TOP_DB) SLICES=$(CHECK_TILE_SLICES) \
+	  TILE_SYNTH=$(CHECK_TILE_SYNTH) TOP_SYNTH=$(CHECK_TOP_SYNTH) \
+	  TILE_NETLIST=$(CHECK_TILE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  TILE_CHAINS=$(CHECK_TILE_CHAINS) TOP_CHAINS=$(CHECK_TOP_CHAINS) \
+	  TILE_SPEF_SS=$(CHECK_TILE_SPEF_SS) TOP_SPEF_SS=$(CHECK_TOP_SPEF_SS) SDC=$(CHECK_TOP_SDC) \
+	  checks/selftest.sh
