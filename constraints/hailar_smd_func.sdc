@@ -49,9 +49,10 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {paddr[*] psel penable pwrite 
 set_output_delay {*}$apb_outside -max 4000 [get_ports {prdata[*] pready pslverr}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {prdata[*] pready pslverr}]
 
-# Scan data means nothing while scan_en is low. The scan ports get a minimum
-# delay only, which keeps their hold check; the shift mode gives them their
-# setup budget.
+# Scan data means nothing while scan_en is low, and scan_out is held at 0
+# by its gate. scan_in keeps its hold check and gets the west edge's input
+# budget; the shift mode gives the scan ports their own.
+set_input_delay {*}$core_outside -max 320 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 

@@ -46,7 +46,7 @@ lassign [center [lindex $srams 0]] west_sram_x sram_y
 lassign [center [lindex $srams 1]] east_sram_x
 set vdd_x [expr {($west_sram_x + $east_sram_x) / 2 - 0.75 * $mesh_pitch}]
 set m9_offset [expr {fmod($vdd_x - $core_x0, $mesh_pitch)}]
-set m8_offset [expr {fmod($sram_y - $core_y0, $mesh_pitch)}]
+set m8_offset [expr {fmod($sram_y - $core_y0 + $mesh_pitch / 2, $mesh_pitch)}]
 
 # core grid
 # M1 and M2 rails follow the rows, M5 and M6 straps serve the spine channel
@@ -58,8 +58,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+# M8 starts with a VSS strap, half a mesh pitch below the first VDD strap.
+# Starting with VDD left the south 35 um of the top region without VSS on
+# M8 and M9, and VSS dropped 5.3% there at sign-off.
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-    -offset $m8_offset -starts_with POWER
+    -offset $m8_offset -starts_with GROUND
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
     -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
@@ -156,12 +159,17 @@ foreach net_name {VDD VSS} sram [lrange $srams 0 1] {
     }
 }
 
+# The pad feeds the whole landing, so each landing is given to sign-off as
+# five feed points 2 um apart along its strap rather than one at its centre.
 set toml [open $::env(OUT_DIR)/bumps.toml w]
 puts $toml "\[power\]"
 dict for {net_name points} $bumps {
     set entries {}
     foreach point $points {
-        lappend entries [format {["M9", %.3f, %.3f]} {*}$point]
+        lassign $point x y
+        foreach offset {-4.0 -2.0 0.0 2.0 4.0} {
+            lappend entries [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+        }
     }
     puts $toml "sources.$net_name = \[\n  [join $entries ",\n  "],\n\]"
 }

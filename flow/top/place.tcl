@@ -22,6 +22,12 @@ set_parasitic_model
 read_constraints $::env(SDC)
 remove_buffers
 
+# port buffers
+# Each input but the clocks and scan_en gets a buffer at its pin, so that no
+# port meets logic directly. scan_en is held by case analysis here and gets
+# its buffer tree after the clock tree.
+buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
+
 # held registers
 # Some registers have their place in the floorplan. They are set there by
 # name or by port and held while the rest is placed around them, then
@@ -193,7 +199,11 @@ puts "output registers: $outputs"
 # global placement
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+# Placement is timing driven only. The placer's congestion estimate counts
+# every bin over a tile or the notch as full, 73% of the die, so its target
+# can never be met and its inflation rounds only cost time. The global
+# router judges congestion instead.
+global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 
 foreach inst $held {
     $inst setPlacementStatus PLACED

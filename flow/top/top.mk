@@ -1,4 +1,4 @@
-TOP := build/top
+TOP ?= build/top
 
 # the top's sources are the ones that its sign-off design names, less the
 # tile, which enters as a black box
@@ -9,8 +9,12 @@ TOP_SDC := constraints/hailar_smd_func.sdc
 TOP_SHIFT_SDC := constraints/hailar_smd_shift.sdc
 
 # hardened tile views, written by the tile flow
-TILE_LEF ?= build/tile/smd_tile.lef
-TILE_SLOW_LIB ?= build/tile/smd_tile_SS.lib
+TILE_VIEW_DIR ?= build/tile
+TILE_LEF ?= $(TILE_VIEW_DIR)/smd_tile.lef
+TILE_SLOW_LIB ?= $(TILE_VIEW_DIR)/smd_tile_SS.lib
+TILE_TYPICAL_LIB ?= $(TILE_VIEW_DIR)/smd_tile_TT.lib
+TILE_FAST_LIB ?= $(TILE_VIEW_DIR)/smd_tile_FF.lib
+TILE_GDS ?= $(TILE_VIEW_DIR)/final.gds
 
 # SRAM macro, typical view only
 SRAM_LEF := $(KIT_LEF_DIR)/fakeram_256x128.lef
@@ -63,12 +67,16 @@ $(TOP)/pdn.odb $(TOP)/bumps.toml &: $(TOP)/pdn.hash
 	$(TOP_ENV) $(OPENROAD) -exit -log $(TOP)/pdn.log flow/top/pdn.tcl
 
 # placement
+# The synchronizer stages stay plain flops and out of the chains.
+TOP_SCAN_PLAIN := *u_sync_*.meta_q_reg* *u_sync_*.q_reg*
+PORT_BUFFER := BUFx2_ASAP7_75t_R
+
 $(TOP)/place.hash: $(TOP)/pdn.odb FORCE
 	$(call stamp,$(TOP)/pdn.odb flow/common.tcl flow/top/place.tcl flow/top/mode.tcl $(TOP_SDC) $(TOP_SHIFT_SDC),\
-	  $(SCAN_SWAP) $(SLVT_LIMIT_PCT) $(TIE_LOW) $(TIE_HIGH) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER))
+	  $(SCAN_SWAP) $(TOP_SCAN_PLAIN) $(PORT_BUFFER) $(SLVT_LIMIT_PCT) $(TIE_LOW) $(TIE_HIGH) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER))
 
 $(TOP)/placed.odb: $(TOP)/place.hash
-	$(TOP_ENV) SCAN_SWAP='$(SCAN_SWAP)' SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+	$(TOP_ENV) SCAN_SWAP='$(SCAN_SWAP)' SCAN_PLAIN='$(TOP_SCAN_PLAIN)' PORT_BUFFER=$(PORT_BUFFER) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
 	  TIE_LOW_PORT=$(subst $() ,/,$(TIE_LOW)) TIE_HIGH_PORT=$(subst $() ,/,$(TIE_HIGH)) \
 	  MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	  QT_QPA_PLATFORM=offscreen \
@@ -80,3 +88,136 @@ $(TOP)/placed.odb: $(TOP)/place.hash
 top-check: $(TOP)/placed.odb
 	TOP_DB=$< MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	  $(OPENROAD) -exit checks/top_floorplan.tcl
+
+# scan chains
+SCAN_LOCKUP := DLLx1_ASAP7_75t_L
+SCAN_GATE := AND2x2_ASAP7_75t_R
+.PHONY: top-scan top-cts top-route top-eco top-final top-views
+top-scan: $(TOP)/scan.odb
+
+$(TOP)/scan.hash: $(TOP)/placed.odb FORCE
+	$(call stamp,$(TOP)/placed.odb flow/common.tcl flow/scan.tcl flow/top/scan.tcl flow/top/mode.tcl $(TOP_SDC) $(TOP_SHIFT_SDC),\
+	  $(SCAN_LOCKUP) $(SCAN_GATE) $(PORT_BUFFER))
+
+$(TOP)/scan.odb $(TOP)/chains.tsv &: $(TOP)/scan.hash
+	$(TOP_ENV) SCAN_LOCKUP=$(SCAN_LOCKUP) SCAN_GATE=$(SCAN_GATE) SCAN_BUFFER=$(PORT_BUFFER) \
+	  $(OPENROAD) -exit -log $(TOP)/scan.log flow/top/scan.tcl
+	$(TOP_ENV) DATABASE=$(TOP)/scan.odb SDC=$(TOP_SHIFT_SDC) \
+	  $(OPENROAD) -exit -log $(TOP)/scan_shift.log flow/top/mode.tcl
+
+# clock trees
+# Both corners are loaded from here on, each with the tile's and the SRAM's
+# views.
+TOP_FAST_LIBS := $(FAST_LIBS) $(TILE_FAST_LIB) $(SRAM_LIB)
+TOP_CLOCK_ROOT_BUFFER := BUFx12f_ASAP7_75t_L
+TOP_CLOCK_BUFFERS := BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+TOP_CLOCK_DELAY_BUFFER := BUFx4f_ASAP7_75t_L
+TOP_MIN_CLOCK_LAYER := M4
+TOP_SETUP_MARGIN := 0
+TOP_HOLD_MARGIN := 10
+TOP_CORNERS_ENV := FAST_LIBS='$(TOP_FAST_LIBS)' SRAM_MASTER=fakeram_256x128 \
+  TILE_SLOW_LIB=$(TILE_SLOW_LIB) TILE_FAST_LIB=$(TILE_FAST_LIB) \
+  MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
+  MIN_CLOCK_LAYER=$(TOP_MIN_CLOCK_LAYER) REPAIR_DONT_USE='$(REPAIR_DONT_USE)' \
+  SETUP_MARGIN=$(TOP_SETUP_MARGIN) HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+TOP_CORNERS_TEXT := $(TOP_FAST_LIBS) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER) $(TOP_MIN_CLOCK_LAYER) \
+  $(REPAIR_DONT_USE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN)
+top-cts: $(TOP)/cts.odb
+
+$(TOP)/cts.hash: $(TOP)/scan.odb FORCE
+	$(call stamp,$(TOP)/scan.odb $(TILE_SLOW_LIB) $(TILE_FAST_LIB) flow/common.tcl flow/top/corners.tcl flow/top/cts.tcl $(TOP_SDC),\
+	  $(TOP_CORNERS_TEXT) $(TOP_CLOCK_ROOT_BUFFER) $(TOP_CLOCK_BUFFERS) $(TOP_CLOCK_DELAY_BUFFER))
+
+$(TOP)/cts.odb: $(TOP)/cts.hash | $(SLOW_LIBS) $(FAST_LIBS)
+	$(TOP_ENV) $(TOP_CORNERS_ENV) \
+	  CLOCK_ROOT_BUFFER=$(TOP_CLOCK_ROOT_BUFFER) CLOCK_BUFFERS='$(TOP_CLOCK_BUFFERS)' \
+	  CLOCK_DELAY_BUFFER=$(TOP_CLOCK_DELAY_BUFFER) \
+	  $(OPENROAD) -exit -log $(TOP)/cts.log flow/top/cts.tcl
+
+# routing
+# Detailed routing alone runs on more threads. Hold is repaired at global
+# route with 30 ps of margin, because the extracted layout read 30 ps worse
+# at SS and 10 ps at FF than the global route's estimate, and an ECO round
+# costs a full pass of the detailed router.
+TOP_ROUTE_THREADS := 8
+TOP_ROUTE_SETUP_MARGIN := 10
+TOP_ROUTE_HOLD_MARGIN := 30
+TOP_ROUTE_ENV := ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) RCX_RULES=$(RCX_RULES) ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
+  SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN)
+top-route: $(TOP)/routed.odb
+
+$(TOP)/route.hash: $(TOP)/cts.odb FORCE
+	$(call stamp,$(TOP)/cts.odb $(TILE_SLOW_LIB) $(TILE_FAST_LIB) flow/common.tcl flow/top/corners.tcl flow/top/route.tcl $(TOP_SDC) $(RCX_RULES),\
+	  $(TOP_CORNERS_TEXT) $(ROUTE_ADJUSTMENT) $(TOP_ROUTE_SETUP_MARGIN) $(TOP_ROUTE_HOLD_MARGIN))
+
+$(TOP)/routed.odb $(TOP)/routed.spef &: $(TOP)/route.hash | $(SLOW_LIBS) $(FAST_LIBS)
+	$(TOP_ENV) $(TOP_CORNERS_ENV) $(TOP_ROUTE_ENV) \
+	  $(OPENROAD) -exit -log $(TOP)/route.log flow/top/route.tcl
+
+# eco on the routed database
+top-eco: $(TOP)/eco.odb
+
+$(TOP)/eco.hash: $(TOP)/routed.odb FORCE
+	$(call stamp,$(TOP)/routed.odb $(TOP)/routed.spef flow/common.tcl flow/top/corners.tcl flow/top/eco.tcl $(TOP_SDC),\
+	  $(TOP_CORNERS_TEXT) $(ROUTE_ADJUSTMENT) $(TOP_ROUTE_SETUP_MARGIN) $(TOP_ROUTE_HOLD_MARGIN))
+
+$(TOP)/eco.odb: $(TOP)/eco.hash | $(SLOW_LIBS) $(FAST_LIBS)
+	$(TOP_ENV) $(TOP_CORNERS_ENV) $(TOP_ROUTE_ENV) \
+	  $(OPENROAD) -exit -log $(TOP)/eco.log flow/top/eco.tcl
+
+# fill and stream
+# The SRAM is the kit's fakeram, which has no layout, so its cell stays
+# empty in the stream. The tile's own stream is merged in.
+top-final: $(TOP)/final.gds
+
+$(TOP)/final.hash: $(TOP)/eco.odb FORCE
+	$(call stamp,$(TOP)/eco.odb flow/common.tcl flow/top/final.tcl,$(FILL_CELLS))
+
+$(TOP)/final.odb $(TOP)/final.def &: $(TOP)/final.hash
+	$(TOP_ENV) FILL_CELLS='$(FILL_CELLS)' \
+	  $(OPENROAD) -exit -log $(TOP)/final.log flow/top/final.tcl
+
+$(TOP)/final.lyt: $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS) $(TILE_LEF) $(SRAM_LEF)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $@ --lef-files $(TECH_LEF) $(CELL_LEFS) $(TILE_LEF) $(SRAM_LEF) --reference-dir $(TOP)
+
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/final.lyt $(CELL_GDS) $(TILE_GDS)
+	GDS_ALLOW_EMPTY='fakeram_256x128' klayout -zz -rd design_name=hailar_smd -rd in_def=$(TOP)/final.def \
+	  -rd in_files='$(CELL_GDS) $(TILE_GDS)' -rd tech_file=$(TOP)/final.lyt -rd layer_map= \
+	  -rd seal_file= -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/final_gds.log 2>&1 || \
+	  { tail -20 $(TOP)/final_gds.log; rm -f $@; exit 1; }
+
+# hand-off views
+# Liberty, SPEF and the abstract come from the final database, one corner
+# in each session.
+TOP_VIEWS := $(foreach corner,SS TT FF,$(TOP)/hailar_smd_$(corner).lib)
+top-views: $(TOP_VIEWS) $(TOP)/final.gds
+
+$(TOP)/views.hash: $(TOP)/final.odb FORCE
+	$(call stamp,$(TOP)/final.odb $(TILE_SLOW_LIB) $(TILE_TYPICAL_LIB) $(TILE_FAST_LIB) flow/common.tcl flow/top/views.tcl $(TOP_SDC) $(RCX_RULES),\
+	  $(FILL_CELLS) $(TAP_CELL))
+
+TOP_VIEWS_ENV := $(TOP_ENV) RCX_RULES=$(RCX_RULES) FILL_CELLS='$(FILL_CELLS)' TAP_CELL=$(TAP_CELL)
+
+$(TOP)/hailar_smd_SS.lib $(TOP)/hailar_smd.lef $(TOP)/final.v $(TOP)/hailar_smd.sdc &: $(TOP)/views.hash | $(SLOW_LIBS)
+	$(TOP_VIEWS_ENV) CORNER=SS CORNER_LIBS='$(SLOW_LIBS) $(TILE_SLOW_LIB) $(SRAM_LIB)' \
+	  $(OPENROAD) -exit -log $(TOP)/views_SS.log flow/top/views.tcl
+
+$(TOP)/hailar_smd_TT.lib: $(TOP)/views.hash | $(TT_LIBS)
+	$(TOP_VIEWS_ENV) CORNER=TT CORNER_LIBS='$(TT_LIBS) $(TILE_TYPICAL_LIB) $(SRAM_LIB)' \
+	  $(OPENROAD) -exit -log $(TOP)/views_TT.log flow/top/views.tcl
+
+$(TOP)/hailar_smd_FF.lib: $(TOP)/views.hash | $(FAST_LIBS)
+	$(TOP_VIEWS_ENV) CORNER=FF CORNER_LIBS='$(FAST_LIBS) $(TILE_FAST_LIB) $(SRAM_LIB)' \
+	  $(OPENROAD) -exit -log $(TOP)/views_FF.log flow/top/views.tcl
+
+# floorplan targets on the final database
+.PHONY: top-final-check
+top-final-check: $(TOP)/final.odb
+	TOP_DB=$< MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
+	  $(OPENROAD) -exit checks/top_floorplan.tcl
+
+# hand-off, as make signoff calls it
+.PHONY: top-handoff
+top-handoff: top-views top-final-check

@@ -1,0 +1,101 @@
+source flow/common.tcl
+source flow/top/corners.tcl
+
+read_db $::env(OUT_DIR)/routed.odb
+set block [ord::get_db_block]
+set_parasitic_model
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
+read_spef -corner slow $::env(OUT_DIR)/routed.spef
+read_spef -corner fast $::env(OUT_DIR)/routed.spef
+set before [report_corners "before eco"]
+
+# The round runs only where the extracted layout misses setup, hold or a
+# slew limit at either corner. Otherwise the routed database passes on
+# unchanged.
+set slew_misses [sta::max_slew_violation_count]
+set missed [expr {$slew_misses > 0}]
+puts "eco: $slew_misses slew misses"
+foreach corner {slow fast} {
+    foreach side {max min} {
+        if {[worst_slack -$side -corner $corner] < 0} {
+            set missed 1
+        }
+    }
+}
+
+if {$missed} {
+    # Cells that exist now keep their places. Only new and resized cells
+    # may move, and the nets that touch them are routed again.
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        $::env(ROUTE_ADJUSTMENT)
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+        -max_buffer_percent 2
+    detailed_placement
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name]} {
+            lassign [dict get $cells $name] master location status
+            if {$status eq "PLACED"} {
+                $inst setPlacementStatus PLACED
+            }
+            if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [dict size $touched] nets to route again"
+    global_route -end_incremental
+    global_connect
+
+    set_thread_count $::env(ROUTE_THREADS)
+    detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    set_thread_count $::env(THREADS)
+    set violations [detailed_route_num_drvs]
+    write_db $::env(OUT_DIR)/eco.odb
+
+    # extraction after the database is written, since it drops the
+    # router's patches
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(OUT_DIR)/eco.spef
+    read_spef -corner slow $::env(OUT_DIR)/eco.spef
+    read_spef -corner fast $::env(OUT_DIR)/eco.spef
+    set after [report_corners "after eco"]
+} else {
+    write_db $::env(OUT_DIR)/eco.odb
+    file copy -force $::env(OUT_DIR)/routed.spef $::env(OUT_DIR)/eco.spef
+    set violations 0
+    set after "unchanged"
+}
+
+set report [open $::env(OUT_DIR)/eco_summary.txt w]
+puts $report "before: $before"
+puts $report "after: $after, drc $violations"
+close $report
+puts "eco: $after, drc $violations"

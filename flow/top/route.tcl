@@ -1,0 +1,84 @@
+source flow/common.tcl
+source flow/top/corners.tcl
+
+read_db $::env(OUT_DIR)/cts.odb
+set block [ord::get_db_block]
+set_parasitic_model
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
+
+# global route
+# Signals use M2 to M7 and the clock M4 to M7. M8 and M9 carry power only.
+# Over the tiles only M7 is free. An overflow stops the stage here.
+set min_layer $::env(MIN_ROUTING_LAYER)
+set max_layer $::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $min_layer-$max_layer -clock $::env(MIN_CLOCK_LAYER)-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer $::env(ROUTE_ADJUSTMENT)
+pin_access
+global_route -congestion_report_file $::env(OUT_DIR)/route_congestion.rpt -verbose
+
+# repair at global route
+estimate_parasitics -global_routing
+report_corners "global route"
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/route_congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+    -max_buffer_percent 10 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/route_congestion.rpt
+global_connect
+check_placement -verbose
+estimate_parasitics -global_routing
+set global_figures [report_corners "global route repaired"]
+
+# antennas
+# The kit's technology LEF carries no antenna rules, so check_antennas has
+# nothing to judge and no diodes are inserted.
+
+# detailed route
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
+set_thread_count $::env(THREADS)
+set violations [detailed_route_num_drvs]
+write_db $::env(OUT_DIR)/routed.odb
+
+# extraction
+# The kit has one set of extraction rules. The parasitics are read back for
+# each corner, since reading them once leaves the fast corner's hold off.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OUT_DIR)/routed.spef
+read_spef -corner slow $::env(OUT_DIR)/routed.spef
+read_spef -corner fast $::env(OUT_DIR)/routed.spef
+
+# reports
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} \
+    -format full_clock_expanded > $::env(OUT_DIR)/route_paths.txt
+foreach corner {slow fast} {
+    report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {fanout cap slew} \
+        -format full_clock_expanded >> $::env(OUT_DIR)/route_paths.txt
+}
+report_clocks $::env(OUT_DIR)/route
+set flat [report_flat_latency]
+
+lassign [count_cells] all logic slvt cell_area tap_area
+set summary [format "%s, drc %d, cells %d, without taps %d, slvt %.1f%%, cell area %.1f um2" \
+    [report_corners extracted] $violations $all $logic [expr {100.0 * $slvt / $logic}] $cell_area]
+puts "route: $summary"
+set report [open $::env(OUT_DIR)/route_summary.txt w]
+puts $report "global route: $global_figures"
+puts $report "routed: $summary"
+puts $report [join $flat \n]
+close $report
+
+if {$violations} {
+    puts "route: detailed routing left $violations violations, see route_drc.rpt"
+}

@@ -1,0 +1,44 @@
+source flow/common.tcl
+
+# One corner in each session: with several corners loaded, the fast view
+# gets the slow corner's clock-to-output and hides hold misses above.
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib $::env(CORNER_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(OUT_DIR)/final.odb
+set_parasitic_model
+
+# The model would count the port driving cell into every arc, so the views
+# are written from the functional constraints without set_driving_cell.
+set file [open $::env(SDC)]
+set constraints [read $file]
+close $file
+set drivers [regexp -all -inline -line {^set_driving_cell .*$} $constraints]
+regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
+set sdc $::env(OUT_DIR)/views_$::env(CORNER).sdc
+set file [open $sdc w]
+puts $file $constraints
+close $file
+set ::clock_tree_built 1
+read_constraints $sdc
+set_propagated_clock [all_clocks]
+
+# parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OUT_DIR)/hailar_smd_$::env(CORNER).spef
+write_spef $spef
+read_spef $spef
+
+write_timing_model -library_name hailar_smd_$::env(CORNER) $::env(OUT_DIR)/hailar_smd_$::env(CORNER).lib
+report_clock_latency -include_internal_latency
+
+if {$::env(CORNER) eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/hailar_smd.lef
+    write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $::env(OUT_DIR)/final.v
+    foreach command $drivers {
+        eval $command
+    }
+    write_sdc $::env(OUT_DIR)/hailar_smd.sdc
+}
