@@ -90,33 +90,95 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-    -max_buffer_percent 2 -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent 2 -repair_tns 100
 
-# Hold repair skips an endpoint whose driver also feeds a setup-critical
-# path, such as first_q_reg behind the ctl_first port buffer. Each such
-# endpoint with 40 ps of setup slack to spare gets a delay cell of its own in
-# front of its pin, up to three.
-# insert_buffer crashes here unless it is given the names of the new cell
-# and net.
-set delay_cell HB2xp67_ASAP7_75t_R
-set added 0
-for {set round 0} {$round < 3} {incr round} {
-    set late {}
-    foreach pin [all_registers -data_pins] {
-        set slack [get_property $pin slack_min]
-        if {$slack eq "" || $slack >= $::env(HOLD_MARGIN) / 2.0} continue
-        if {[get_property $pin slack_max] > 40} {
-            lappend late $pin
+# hold
+# The pin-edge registers are clocked after the mean arrival at FF, which the
+# input budgets count from, so their input paths miss hold. repair_timing
+# buffers the port net, which also feeds setup-critical paths, so each
+# failing endpoint gets delay cells of its own: in front of the first cell
+# behind its port buffer where there is one, and otherwise at the endpoint.
+# Each cell drives one load and grows from BUFx2 through HB1 to HB4 until
+# hold is met at both corners, and never past the size at which the setup
+# slack through its load would fall below the margin.
+set register_outputs {}
+foreach pin [all_registers -output_pins] {
+    dict set register_outputs [get_full_name $pin] 1
+}
+
+proc driver_pin {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return ""
+    }
+    return [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+}
+
+proc port_buffer {inst} {
+    foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $input]
+        if {$net ne "" && [llength [get_ports -quiet -of_objects $net]]} {
+            return 1
         }
     }
-    if {![llength $late]} break
-    foreach pin $late {
-        incr added
-        insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-            -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+    return 0
+}
+
+proc slack_of {pins side} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin slack_$side]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
     }
-    puts "eco: delay cells in front of [llength $late] pins"
+    return $worst
+}
+
+set loads [dict create]
+foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack >= $::env(HOLD_MARGIN)} continue
+    set driver [driver_pin $pin]
+    if {$driver eq ""} continue
+    set cell [get_cells -of_objects $driver]
+    set inputs {}
+    if {![dict exists $register_outputs [get_full_name $driver]] && ![port_buffer $cell]} {
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            set source [driver_pin $input]
+            if {$source ne "" && [port_buffer [get_cells -of_objects $source]]} {
+                lappend inputs $input
+            }
+        }
+    }
+    if {![llength $inputs]} {
+        set inputs [list $pin]
+    }
+    foreach input $inputs {
+        dict lappend loads [get_full_name $input] $input
+    }
+}
+
+set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set added 0
+dict for {load pins} $loads {
+    set pins [lsort -unique $pins]
+    incr added
+    insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $pins \
+        -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+    set buffer [get_cells -of_objects [driver_pin [lindex $pins 0]]]
+    set chosen 0
+    for {set size 1} {$size < [llength $delay_cells]} {incr size} {
+        if {[slack_of $pins min] >= $::env(HOLD_MARGIN)} break
+        replace_cell $buffer [lindex $delay_cells $size]
+        if {[slack_of $pins max] < $::env(SETUP_MARGIN)} {
+            replace_cell $buffer [lindex $delay_cells $chosen]
+            break
+        }
+        set chosen $size
+    }
+    puts [format "eco: %s before %s, hold %.1f ps, setup %.1f ps" \
+        [lindex $delay_cells $chosen] $load [slack_of $pins min] [slack_of $pins max]]
 }
 
 # legalization
