@@ -78,3 +78,9 @@ pictures: $(TILE)/placed.odb $(TOP)/placed.odb
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
 	DATABASE=$(TILE)/placed.odb RESOLUTION=0.2 IMAGE=runs/img/tile_placed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
+
+.PHONY: pictures-final
+pictures-final: $(TILE)/final.odb
+	@mkdir -p runs/img
+	DATABASE=$(TILE)/final.odb RESOLUTION=0.2 IMAGE=runs/img/tile_final.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl

@@ -525,22 +525,25 @@ Sizes were planned from 0.115 um2 a cell, scan flops included, plus the 8 to
 needs about 5,700 um2, about 62 x 92 um. They are fixed from placed area. The
 first placement at L = 40 had 3,397 um2 of cells and taps, which at 58% needs
 a core of 5,857 um2. In the plan's proportions and in whole sites and rows
-that is 62.80 x 93.15 um, and with a margin of two rows the tile is
-63.88 x 94.23 um.
+that is 62.80 x 93.15 um, and with a margin of two rows the tile was
+63.88 x 94.23 um. Scan, port buffers, the tree and hold repair then added
+more than the plan's share, so the core was widened to 65.50 x 93.15 um and
+the tile is 66.58 x 94.23 um, with the same rows. It places at 57% and ends
+at 59% after routing.
 
 The eight tiles stand as four columns and two rows in the west 60% of the die.
 The 10 um spine channel runs west to east between the rows, and the channels
 between columns are 8 um wide and carry routing only. Lower tiles are placed R0
 with their pin edge up, and upper tiles are mirrored (MX) so that their pin edge
 faces down. Column c, counted from the west, holds tile 2c in the lower row
-and tile 2c+1 in the upper row. The array is about 4 x 63.9 + 3 x 8.3 = 280 um
+and tile 2c+1 in the upper row. The array is about 4 x 66.6 + 3 x 8.2 = 291 um
 wide and 2 x 94.2 + 10 = 198 um high.
 
 The die is an L in a bounding box of 506.7 x 202.8 um (2.5:1), set by the tile
 array and its margins. Its northeast notch of 202.6 x 101.5 um (40% of the
 width and half the height) holds the servo
 demodulator, and its edges carry no pins. The top region is the rectangle
-under the notch, about 214 x 99 um. The spine channel opens into its northwest
+under the notch, about 205 x 99 um. The spine channel opens into its northwest
 corner, where the argmax, the sync decision and the seed engine sit. The two
 SRAMs stand upright in the middle of the region, mirrored so that their pin
 edges face a shared column of delay-buffer logic. The output registers stand
@@ -577,3 +580,11 @@ chains, and top chain k then runs through chain k of tiles 0 to 7 in order, so
 the engine has four scan inputs and four outputs. A lockup latch sits wherever
 a chain passes between ``pclk`` and ``core_clk`` flops, and no chain ends on a
 synchronizer's first stage.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3735969, after the tile's routed runs showed
+that its pin-edge registers must load in every cycle. A later change to the
+RTL must name, in its commit, the report, review finding or failing test
+that calls for it.

@@ -75,6 +75,75 @@ them has run.
      - 0
      -
      - 26,408
+   * - tile-05
+     - 4f4da17
+     - tile, load enable at the pin edge
+     - clock tree (routing stopped)
+     - -36.9
+     - -1,977.7
+     - -12.6 (FF)
+     -
+     -
+     -
+     - 27,122
+   * - tile-06
+     - 3735969 RTL, scripts of e0b97d1
+     - tile
+     - ECO, GDS, views, whole sign-off
+     - -16.7 (sign-off)
+     - -41.0 (sign-off)
+     - -11.8 (FF, sign-off)
+     - 0
+     - 0
+     - 3,572
+     - 26,503
+   * - tile-07
+     - 3735969 RTL, ECO stage of this record's commit
+     - tile
+     - ECO, GDS, views, whole sign-off (PASS)
+     - +12.0 (sign-off)
+     - 0
+     - +9.0 (FF, sign-off)
+     - 0
+     - 0
+     - 3,573
+     - 25,479 without taps and fill
+   * - top-05
+     - scripts before 52d6b8a, interim tile views
+     - top, narrower tile (prove-out)
+     - ECO, GDS, views, sign-off without drc
+     - +2.6
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 0
+     -
+     -
+   * - top-06
+     - scripts before 52d6b8a
+     - top, final tile outline
+     - detailed route, stopped
+     - +15.8 (global route)
+     - 0
+     - +23.9 (FF, global route)
+     - 0
+     - 467 after the second pass
+     -
+     - 14,103 after the tree
+   * - top-07
+     - 52d6b8a
+     - top, final tile outline
+     - clock tree
+     - -56.4
+     - -56.4
+     - +6.5 (FF)
+     -
+     -
+     -
+     - 14,274 after the tree
 
 Records: tile-01-first-placement, tile-02-template-length,
-tile-03-l40-placement, top-01-first-placement, tile-04-route-trial.
+tile-03-l40-placement, top-01-first-placement, tile-04-route-trial,
+tile-05-outline-and-enable, tile-06-routed, tile-07-eco, top-02-congestion,
+top-03-scan, top-04-clock-tree, top-05-route-proveout, top-06-final-outline,
+top-07-clock-tree-final-outline. Whole sign-off figures are in signoff.csv.
