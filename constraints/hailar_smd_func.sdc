@@ -50,10 +50,14 @@ set_output_delay {*}$apb_outside -max 4000 [get_ports {prdata[*] pready pslverr}
 set_output_delay {*}$apb_outside -min 0 [get_ports {prdata[*] pready pslverr}]
 
 # Scan data means nothing while scan_en is low, and scan_out is held at 0
-# by its gate. scan_in keeps its hold check and gets the west edge's input
-# budget; the shift mode gives the scan ports their own.
-set_input_delay {*}$core_outside -max 320 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+# by its gate. scan_in keeps its hold check and gets the budget of the
+# clock that its chain starts on: chain 0 starts with the pclk flops and
+# gets the APB edge's, the others the west edge's. The shift mode gives the
+# scan ports their own.
+set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[0]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[0]}]
+set_input_delay {*}$core_outside -max 320 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # resets

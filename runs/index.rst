@@ -131,12 +131,12 @@ them has run.
      -
      - 14,103 after the tree
    * - top-07
-     - 52d6b8a
+     - 52d6b8a, then the scan_in budget of the next commit
      - top, final tile outline
      - clock tree
-     - -56.4
-     - -56.4
-     - +6.5 (FF)
+     - -56.4, then +16.7
+     - -56.4, then 0
+     - +6.5, then +8.3 (FF)
      -
      -
      -

@@ -49,14 +49,28 @@ After repair it reported::
      - 459 to 506 ps (registers)
      - 440 to 578 ps (registers and SRAM pins)
 
-Two findings remain for the next run. The setup miss runs from
+Two findings came out of this run. The setup miss ran from
 ``scan_in[0]`` to ``u_apb_bus.req_addr_q_reg[9]``, a pclk flop at the head
 of chain 0. The new maximum input delay on scan_in, counted from core_clk,
-makes that path a timed crossing into pclk in function mode. The latency
+made that path a timed crossing into pclk in function mode. The latency
 range now reaches 578 ps at the SRAM clock pins (``u_dlybuf.u_sram1.u_ram``),
 which hang on the twins of leaf buffers that already carry delay buffers,
 and its low end lies at ``u_decide.win_score_q_reg[16]``, below the balanced
 leaves. Neither was analysed further, and the stage figures were not
 compared with flat timing.
+
+The functional SDC now gives ``scan_in[0]`` the APB edge's budget on
+pclk, the clock its chain starts on, and the other three scan inputs the
+west edge's on core_clk. The stages from the floorplan were run again (the
+power grid was unchanged by content and not redone)::
+
+    clock: core_clk slow latency 427.2 to 577.0 ps, spread 149.8 ps
+    clock: core_clk fast latency 270.2 to 441.5 ps, spread 171.3 ps
+    cts: setup slow 16.7 ps (tns 0.0), hold slow 20.1 ps (tns 0.0),
+         setup fast 233.6 ps (tns 0.0), hold fast 8.3 ps (tns 0.0),
+         cells 14160, without taps 11120, slvt 9.6%
+
+Setup is met after the tree. The SRAM clock pins still reach 577 ps, which
+the next run must bring back to the registers' range before routing.
 
 Not run: routing, ECO, fill, GDS, views and sign-off on this database.

@@ -35,7 +35,7 @@ is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% derates and
 
 | Target | Required | Measured | State |
 |---|---|---|---|
-| Core clock | 1.1 GHz (0.909 ns) | tile +12.0 ps setup at SS in the sign-off (tile-07); top +2.6 ps on interim views (top-05), -56.4 ps after the tree on the final outline (top-07) | tile met; top open |
+| Core clock | 1.1 GHz (0.909 ns) | tile +12.0 ps setup at SS in the sign-off (tile-07); top +2.6 ps on interim views (top-05), +16.7 ps after the tree on the final outline (top-07) | tile met; top open |
 | Hold at SS and FF | no violation | tile +23.5 ps at SS and +9.0 ps at FF in the sign-off; top +20.5 / +1.1 ps on interim views (top-05) | tile met; top open |
 | Sync latency | within 19 cycles of the mark's last sample | 17 cycles, the largest over the bench's marks | met in simulation |
 | Throughput | 8 samples a cycle, all 32 hypotheses every cycle | 8.0 delayed samples a cycle | met in simulation |
@@ -63,7 +63,10 @@ What is open
   (top-05), which found hold misses in shift mode between pclk and core_clk,
   a 77 ps clock slew at one SRAM leaf, 4.3% VSS drop at the south edge
   between the SRAMs and slew misses. Each has a script change that has not
-  yet been routed (see run top-05).
+  yet been routed (see run top-05). On the final outline the clock tree
+  meets setup and hold (run top-07), but the SRAM clock pins arrive up to
+  577 ps against registers from 427 ps, which must be mended before
+  routing.
 - The project's own checks (`make checks`) fail at the top for want of its
   final database, netlist and parasitics: flat timing, flat skew, the top's
   floorplan targets on the routed database, chains, shift and four-state
