@@ -88,8 +88,8 @@ What is open
   twice the planned sizes of the requirements (26,000 and 17,000), so the
   sign-off's size bar is looser than intended. The item is listed in
   `signoff/pending`.
-- `make test` took 10 minutes 43 seconds from a clean checkout of commit
-  52d6b8a, with other runs on the machine.
+- `make test` took 10 minutes 50 seconds from a clean checkout of commit
+  af09d84, with other runs on the machine.
 
 RTL freeze
 ----------
