@@ -14,6 +14,7 @@ module hailar_smd_tb;
   localparam int MAX_FAILS = 5;
   localparam int HISTORY = 2048;
   localparam int MARK_SEARCH = 40;
+  localparam int PEAK_LOOKAHEAD = 120;
 
   // settling allowances
   localparam int RESET_SETTLE = 6;
@@ -118,8 +119,10 @@ module hailar_smd_tb;
   logic [67:0] in_mem [0:MAX_WORDS];
   logic [79:0] exp_mem [0:MAX_WORDS];
   logic [31:0] mark_mem [0:MAX_MARKS];
+  logic [63:0] peak_mem [0:MAX_MARKS];
   int write_count = 0;
   int mark_count = 0;
+  int peak_count = 0;
   logic [4:0] status_model [0:MAX_WORDS];
   logic [4:0] status_unsure [0:MAX_WORDS];
 
@@ -154,6 +157,11 @@ module hailar_smd_tb;
   logic [2:0] winner_phase = '0;
   logic [1:0] winner_lane = '0;
   logic [16:0] winner_thresh = '0;
+  bit peak_known = 1'b0;
+  bit peak_due = 1'b0;
+  logic [31:0] peak_expected = '0;
+  int peak_next = 1;
+  int peak_reads = 0;
   logic [63:0] word_history [0:HISTORY-1];
   bit dly_valid_history [0:HISTORY-1];
 
@@ -216,6 +224,10 @@ module hailar_smd_tb;
     return $sformatf("gain_a %0d gain_b %0d dc_a %0d dc_b %0d phase %0d freq %0d win_phase %0d win_lane %0d",
                      seeds[76:65], seeds[64:53], $signed(seeds[52:43]), $signed(seeds[42:33]),
                      seeds[32:21], $signed(seeds[20:5]), seeds[4:2], seeds[1:0]);
+  endfunction
+
+  function automatic string peak_text(logic [31:0] value);
+    return $sformatf("%08h (score %0d lane %0d phase %0d)", value, $signed(value[16:0]), value[18:17], value[22:20]);
   endfunction
 
   function automatic string word_text(logic [63:0] word);
@@ -316,8 +328,10 @@ module hailar_smd_tb;
         fail($sformatf("%s index %0d: seeds changed without seed_valid, from %s to %s", stream_name, index,
                        seed_text(seed_previous), seed_text(seeds)));
       end
-      if (expected[78])
+      if (expected[78]) begin
         sync_total++;
+        take_peak_record(index);
+      end
       if (sync_found && found_count < MAX_MARKS) begin
         found_index[found_count] = index;
         found_count++;
@@ -334,6 +348,18 @@ module hailar_smd_tb;
     end
     seed_previous = seeds;
     check_delay_outputs();
+  endfunction
+
+  // PEAK loads the winner in the cycle of its sync_found
+  function automatic void take_peak_record(int index);
+    if (peak_next > peak_count || int'(peak_mem[peak_next][63:32]) != index) begin
+      fail($sformatf("%s index %0d: the case has no PEAK value for this sync_found", stream_name, index));
+      return;
+    end
+    peak_expected = peak_mem[peak_next][31:0];
+    peak_known = 1'b1;
+    peak_due = 1'b1;
+    peak_next++;
   endfunction
 
   function automatic void check_delay_outputs();
@@ -599,6 +625,9 @@ module hailar_smd_tb;
       return;
     if (error) begin
       fail($sformatf("%s: read of PEAK ended with PSLVERR", label));
+    end else if (peak_known) begin
+      if (data !== peak_expected)
+        fail($sformatf("%s: PEAK expected %s, seen %s", label, peak_text(peak_expected), peak_text(data)));
     end else if (!winner_known) begin
       if (data !== '0)
         fail($sformatf("%s: PEAK expected 0 with no winner since reset, seen %08h", label, data));
@@ -800,12 +829,45 @@ module hailar_smd_tb;
                      sync_cycle, expected, data));
   endtask
 
+  // a read that a sync_found meets may return either winner, so it is not judged
+  task automatic peak_read();
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit error;
+    int outcome;
+    expected = peak_expected;
+    peak_due = 1'b0;
+    apb_access(1'b0, ADDR_PEAK, '0, data, error, outcome);
+    if (outcome != APB_DONE || reset_fall_cycle >= apb_start_cycle)
+      return;
+    if (error)
+      fail($sformatf("%s: PEAK read ended with PSLVERR", stream_name));
+    else if (peak_expected !== expected || peak_due)
+      $display("INFO PEAK read at cycle %0d not judged, a sync_found fell within it", apb_start_cycle);
+    else begin
+      peak_reads++;
+      if (data !== expected)
+        fail($sformatf("%s: PEAK expected %s, seen %s", stream_name, peak_text(expected), peak_text(data)));
+    end
+  endtask
+
+  function automatic bit sync_near(int cycles);
+    for (int index = cycle - stream_t0; index < stream_len && index <= cycle - stream_t0 + cycles; index++)
+      if (index >= 0 && exp_mem[index + 1][78])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic poll_status(int until_cycle);
     logic [31:0] value;
     bit error;
     int outcome;
     int sync_cycle;
     while (cycle < until_cycle) begin
+      if (peak_due && !sync_near(PEAK_LOOKAHEAD)) begin
+        peak_read();
+        continue;
+      end
       if (count_reads_on) begin
         sync_cycle = next_sync_cycle();
         if (sync_cycle >= 0 && sync_cycle - cycle < COUNT_LOOKAHEAD) begin
@@ -860,20 +922,25 @@ module hailar_smd_tb;
     string base;
     base = {"tests/cases/", name};
     ok = vector_file_ok({base, "_reg.hex"}) && vector_file_ok({base, "_in.hex"})
-         && vector_file_ok({base, "_exp.hex"}) && vector_file_ok({base, "_mark.hex"});
+         && vector_file_ok({base, "_exp.hex"}) && vector_file_ok({base, "_mark.hex"})
+         && vector_file_ok({base, "_peak.hex"});
     if (!ok)
       return;
     $readmemh({base, "_reg.hex"}, reg_mem);
     $readmemh({base, "_in.hex"}, in_mem);
     $readmemh({base, "_exp.hex"}, exp_mem);
     $readmemh({base, "_mark.hex"}, mark_mem);
+    $readmemh({base, "_peak.hex"}, peak_mem);
     write_count = int'(reg_mem[0]);
     stream_len = int'(in_mem[0]);
     mark_count = int'(mark_mem[0]);
+    peak_count = int'(peak_mem[0]);
+    peak_next = 1;
     stream_name = name;
-    if (stream_len < 1 || stream_len > MAX_WORDS || write_count > MAX_WRITES || mark_count > MAX_MARKS) begin
-      fail($sformatf("case %s: sizes out of range (words %0d, writes %0d, marks %0d)", name, stream_len,
-                     write_count, mark_count));
+    if (stream_len < 1 || stream_len > MAX_WORDS || write_count > MAX_WRITES || mark_count > MAX_MARKS
+        || peak_count > MAX_MARKS) begin
+      fail($sformatf("case %s: sizes out of range (words %0d, writes %0d, marks %0d, winners %0d)", name,
+                     stream_len, write_count, mark_count, peak_count));
       ok = 1'b0;
     end else if (int'(exp_mem[0]) != stream_len) begin
       fail($sformatf("case %s: %0d input words but %0d expected entries", name, stream_len, int'(exp_mem[0])));
@@ -907,6 +974,8 @@ module hailar_smd_tb;
     stream_len = lead + length + tail;
     write_count = 0;
     mark_count = 0;
+    peak_count = 0;
+    peak_next = 1;
     for (int i = 0; i < stream_len; i++) begin
       in_mem[i + 1] = random_word(i >= lead && i < lead + length, valid_percent);
       exp_mem[i + 1] = '0;
@@ -1019,6 +1088,8 @@ module hailar_smd_tb;
     seed_previous = '0;
     sync_total = 0;
     winner_known = 1'b0;
+    peak_known = 1'b0;
+    peak_due = 1'b0;
     dly_state = DLY_STOPPED;
     dly_delay = 32;
     dly_write_open = 1'b0;
@@ -1453,6 +1524,8 @@ module hailar_smd_tb;
     if (count_reads > 0)
       $display("INFO %0d SYNC_COUNT reads timed against sync_found, requests %0.1f to %0.1f cycles ahead of the margin",
                count_reads, count_lead_low, count_lead_high);
+    if (peak_reads > 0)
+      $display("INFO %0d PEAK reads judged against the model's winners during the streams", peak_reads);
     if (dly_offset_high >= dly_offset_low)
       $display("INFO dly_valid rose between DELAY plus %0d and DELAY plus %0d cycles after it fell", dly_offset_low, dly_offset_high);
     $display("INFO STATUS bits judged (of them high): window %0d (%0d) search %0d (%0d) seed_busy %0d (%0d) dly_valid %0d (%0d) busy %0d (%0d)",

@@ -1100,7 +1100,7 @@ CASES = {
 }
 
 
-def write_case(stream, outputs, directory):
+def write_case(stream, engine, outputs, directory):
     prefix = os.path.join(directory, stream.name)
     writes = [(address << 32) | data for address, data in stream.config.register_writes()]
     model.write_hex(prefix + "_reg.hex", writes, 11)
@@ -1108,6 +1108,19 @@ def write_case(stream, outputs, directory):
     model.write_hex(prefix + "_exp.hex", outputs, 20)
     marks = [plan.mark_word for plan in stream.plans if plan.sync]
     model.write_hex(prefix + "_mark.hex", marks, 8)
+    model.write_hex(prefix + "_peak.hex", peak_records(engine), 16)
+
+
+def peak_records(engine):
+    # the PEAK register of each winner, with the sync_found cycle that loads it
+    records = []
+    for read in engine.reads:
+        if read.winner is None:
+            continue
+        winner = read.winner
+        value = (winner.phase << 20) | (winner.lane << 17) | (winner.score & 0x1FFFF)
+        records.append((read.sync_cycle << 32) | value)
+    return records
 
 
 def summary(stream, engine):
@@ -1145,7 +1158,7 @@ def main():
         idle_gap_check(stream)
         engine, outputs = model.run(stream.config, stream.words, keep_scores=True)
         check(stream, engine)
-        write_case(stream, outputs, options.out)
+        write_case(stream, engine, outputs, options.out)
         for line in summary(stream, engine):
             print(line)
     return 0
