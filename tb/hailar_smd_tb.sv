@@ -1507,7 +1507,7 @@ module hailar_smd_tb;
     case (test_name)
       "workload": run_workload();
       "marks_a": run_cases(200, '{"marks_a"});
-      "marks_b": run_cases(997, '{"marks_b"});
+      "marks_b": run_cases(997, '{"marks_b", "errors"});
       "gaps": run_cases(64, '{"gaps"});
       "rgate": run_cases(150, '{"rgate"});
       "two_sectors": run_cases(512, '{"two_sectors"});

@@ -895,6 +895,35 @@ def case_gaps():
     return stream
 
 
+def burst_template(first, length):
+    flipped = {"+": "-", "-": "+"}
+    return "".join(flipped.get(char, char) if first <= index < first + length else char
+                   for index, char in enumerate(MAIN_TEMPLATE))
+
+
+def case_errors():
+    # a defect inverts a burst of five written symbols. the burst moves along
+    # the mark from read to read while the winner moves over phases and
+    # positions, so that every symbol of the template meets a sample of the
+    # opposite sign in some winning tree.
+    config = base_config(combine=0, window_k=5, pre_start=10, thresh=10000, delay=260)
+    stream = Stream("errors", config, 1212)
+    stream.idle(200)
+    burst = 5
+    for read in range(L // burst):
+        phase = (read + 2) % 8
+        lane = model.lane_of(read % 4)
+        mark_slot = mark_slot_after_window(config, config.pre_start, 14 + read % 3)
+        sector = Sector(0, template=burst_template(burst * read, burst))
+        aim = Aim((phase, 4 * mark_slot + lane))
+        mark_read(stream, aim, mark_slot + 12,
+                  f"symbols {burst * read} to {burst * read + burst - 1} inverted, phase {phase} lane {lane}",
+                  sector=sector, window_start=config.pre_start)
+        stream.idle(150)
+    stream.idle(50)
+    return stream
+
+
 def case_rgate():
     config = base_config(combine=0, window_k=4, pre_start=0, thresh=10000, delay=140)
     stream = Stream("rgate", config, 606)
@@ -1090,6 +1119,7 @@ CASES = {
     "marks_a": case_marks_a,
     "marks_b": case_marks_b,
     "gaps": case_gaps,
+    "errors": case_errors,
     "rgate": case_rgate,
     "two_sectors": case_two_sectors,
     "combine_1": lambda: case_combine(1),
