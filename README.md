@@ -40,7 +40,7 @@ is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% derates and
 | Sync latency | within 19 cycles of the mark's last sample | 17 cycles, the largest over the bench's marks | met in simulation |
 | Throughput | 8 samples a cycle, all 32 hypotheses every cycle | 8.0 delayed samples a cycle | met in simulation |
 | Bit-exact outputs | equal to the reference model | 11 top runs and 8 tile runs pass, and the tile's gate-level runs | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30/30 and 18/20, top 27/30 and 18/20 | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30/30 and 18/20, top 29/30 and 18/20 (function runs of commit 8ee758c) | met |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 98.5% | met, in CI |
 | Template length | 24 to 40, nearest 26,000 placed tile cells | 40, tile 25,479 cells after routing (tile-07) | set |
 | Engine size | about 225,000 cells | 8 x 25,479 + 11,823 placed at the top = 215,655 | the top's own logic is 8,773 cells against a plan of 17,000 |
@@ -73,15 +73,24 @@ What is open
   simulation of the top's final netlist. At the tile every part passes.
 - The tile's clock-tree stage comment counts six clock gates, where the RTL
   has five.
-- Mutant survivors, listed here until better tests catch them. In the
-  tile: the pipeline clock gate's enable held at 1 (a power change that no
-  port shows) and the valid pipeline left unreset (masked by the other slot
-  controls, which are reset). At the top: two changes to coefficient rows
-  of a phase that the mutated tile does not use, which its tie-off hides; a
-  compressor carry bit and a tree term of one tile's correlator held at 1;
-  and one tile's peak update condition held at 1. The top's bench does not
-  show the last three, and the tile's bench, which draws its own mutants,
-  has not been run on them.
+- Mutant survivors of the function runs of commit 8ee758c, each with the
+  reason that no test at the ports catches it. In the tile: the pipeline
+  clock gate's enable held at 1, and the valid pipeline left unreset. Both
+  only let the pipeline clock run in more cycles. The values that the
+  pipeline then holds outside a read reach the ports only through strobes
+  without a slot, to which the tile's response is not defined, or through the
+  scores of hypotheses that reach back before the first slot of a read, which
+  the specification leaves open and no armed slot uses. At the top: two
+  changes to coefficient rows of a phase that the mutated tile does not use,
+  which its tie-off hides, and one tile's peak update condition held at 1.
+  The top decides from the tile peaks of the crossing slot and the next slot
+  alone, and every peak before the crossing slot is below THRESH, so a tile
+  peak that follows each slot's best gives the same decision. The tile's
+  bench catches that change in seven of its eight runs, tried on a copy of
+  the RTL with the change made by hand. The compressor carry bit and the
+  tree term held at 1, survivors at the top before, are now caught by the
+  exact PEAK read after every winner (`test=marks_a`) and by the marks with
+  a burst of inverted symbols (`test=marks_b`).
 - The winning phase seldom reads 1, 4 or 7 (see the specification's
   interpolation section).
 - The locked `cells` limits (52,000 for the tile, 34,000 for the top) are
