@@ -118,6 +118,13 @@ proc report_flat_latency {} {
             [expr {$low * 1e12}] [expr {$high * 1e12}] [expr {($high - $low) * 1e12}]]
         puts "flat: $line"
         lappend lines $line
+        foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM_MASTER)" *] -filter "name == clk"] {
+            set vertex [lindex [$pin vertices] 0]
+            set arrival [dict get [::clock_arrival::at_vertex $vertex rise 1] core_clk $corner]
+            set line [format "core_clk %s: %s %.1f ps" $corner [get_full_name $pin] [expr {$arrival * 1e12}]]
+            puts "flat: $line"
+            lappend lines $line
+        }
     }
     return $lines
 }
