@@ -108,6 +108,17 @@ them has run.
      - 0
      - 3,573
      - 25,479 without taps and fill
+   * - tile-08
+     - scripts of 9287fd9, empty build folder
+     - tile
+     - ECO, GDS, views, whole sign-off (PASS)
+     - +8.3 (sign-off)
+     - 0
+     - +9.4 (FF, sign-off)
+     - 0
+     - 0
+     - 3,573
+     - 25,479 without taps and fill
    * - top-05
      - scripts before 52d6b8a, interim tile views
      - top, narrower tile (prove-out)
@@ -144,6 +155,6 @@ them has run.
 
 Records: tile-01-first-placement, tile-02-template-length,
 tile-03-l40-placement, top-01-first-placement, tile-04-route-trial,
-tile-05-outline-and-enable, tile-06-routed, tile-07-eco, top-02-congestion,
+tile-05-outline-and-enable, tile-06-routed, tile-07-eco, tile-08-clean-rebuild, top-02-congestion,
 top-03-scan, top-04-clock-tree, top-05-route-proveout, top-06-final-outline,
 top-07-clock-tree-final-outline. Whole sign-off figures are in signoff.csv.
