@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/top/corners.tcl
 
-read_db $::env(OUT_DIR)/cts.odb
+read_db $::env(OUT_DIR)/balanced.odb
 set block [ord::get_db_block]
 set_parasitic_model
 set_wire_rc -clock -layer M5
@@ -22,15 +22,19 @@ global_route -congestion_report_file $::env(OUT_DIR)/route_congestion.rpt -verbo
 
 # repair at global route
 estimate_parasitics -global_routing
-report_corners "global route"
+report_corners "global route balanced"
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/route_congestion.rpt
 
+# A repair that reaches its buffer limit stops with an error. The stage
+# then goes on, and what is left shows in its reports and goes to the ECO.
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-    -max_buffer_percent 10 -repair_tns 100
+if {[catch {repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+    -max_buffer_percent 10 -repair_tns 100} message]} {
+    puts "route: repair stopped: $message"
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/route_congestion.rpt

@@ -139,18 +139,22 @@ $(TOP)/cts.odb: $(TOP)/cts.hash | $(SLOW_LIBS) $(FAST_LIBS)
 # route with 30 ps of margin, because the extracted layout read 30 ps worse
 # at SS and 10 ps at FF than the global route's estimate, and an ECO round
 # costs a full pass of the detailed router.
-TOP_ROUTE_THREADS := 8
+TOP_ROUTE_THREADS := 12
 TOP_ROUTE_SETUP_MARGIN := 10
 TOP_ROUTE_HOLD_MARGIN := 30
 TOP_ROUTE_ENV := ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) RCX_RULES=$(RCX_RULES) ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
+  CLOCK_DELAY_BUFFER=$(TOP_CLOCK_DELAY_BUFFER) \
   SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN)
 top-route: $(TOP)/routed.odb
 
 $(TOP)/route.hash: $(TOP)/cts.odb FORCE
-	$(call stamp,$(TOP)/cts.odb $(TILE_SLOW_LIB) $(TILE_FAST_LIB) flow/common.tcl flow/top/corners.tcl flow/top/route.tcl $(TOP_SDC) $(RCX_RULES),\
-	  $(TOP_CORNERS_TEXT) $(ROUTE_ADJUSTMENT) $(TOP_ROUTE_SETUP_MARGIN) $(TOP_ROUTE_HOLD_MARGIN))
+	$(call stamp,$(TOP)/cts.odb $(TILE_SLOW_LIB) $(TILE_FAST_LIB) flow/common.tcl flow/top/corners.tcl flow/top/balance.tcl \
+	  flow/top/route.tcl $(TOP_SDC) $(RCX_RULES),\
+	  $(TOP_CORNERS_TEXT) $(ROUTE_ADJUSTMENT) $(TOP_ROUTE_SETUP_MARGIN) $(TOP_ROUTE_HOLD_MARGIN) $(TOP_CLOCK_DELAY_BUFFER))
 
 $(TOP)/routed.odb $(TOP)/routed.spef &: $(TOP)/route.hash | $(SLOW_LIBS) $(FAST_LIBS)
+	$(TOP_ENV) $(TOP_CORNERS_ENV) $(TOP_ROUTE_ENV) \
+	  $(OPENROAD) -exit -log $(TOP)/balance.log flow/top/balance.tcl
 	$(TOP_ENV) $(TOP_CORNERS_ENV) $(TOP_ROUTE_ENV) \
 	  $(OPENROAD) -exit -log $(TOP)/route.log flow/top/route.tcl
 
