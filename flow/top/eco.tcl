@@ -43,8 +43,10 @@ if {$missed} {
         $::env(ROUTE_ADJUSTMENT)
     global_route -start_incremental
     repair_design
-    repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-        -max_buffer_percent 2
+    if {[catch {repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+        -max_buffer_percent 2} message]} {
+        puts "eco: repair stopped: $message"
+    }
     detailed_placement
 
     set touched {}

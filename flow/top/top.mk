@@ -159,14 +159,17 @@ $(TOP)/routed.odb $(TOP)/routed.spef &: $(TOP)/route.hash | $(SLOW_LIBS) $(FAST_
 	  $(OPENROAD) -exit -log $(TOP)/route.log flow/top/route.tcl
 
 # eco on the routed database
+# The extracted layout needs no allowance for a later estimate, so hold is
+# repaired to the clock stage's margin. The route stage's 30 ps asked for
+# 545 hold buffers where no hold path missed (run top-08).
 top-eco: $(TOP)/eco.odb
 
 $(TOP)/eco.hash: $(TOP)/routed.odb FORCE
 	$(call stamp,$(TOP)/routed.odb $(TOP)/routed.spef flow/common.tcl flow/top/corners.tcl flow/top/eco.tcl $(TOP_SDC),\
-	  $(TOP_CORNERS_TEXT) $(ROUTE_ADJUSTMENT) $(TOP_ROUTE_SETUP_MARGIN) $(TOP_ROUTE_HOLD_MARGIN))
+	  $(TOP_CORNERS_TEXT) $(ROUTE_ADJUSTMENT) $(TOP_ROUTE_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
 
 $(TOP)/eco.odb: $(TOP)/eco.hash | $(SLOW_LIBS) $(FAST_LIBS)
-	$(TOP_ENV) $(TOP_CORNERS_ENV) $(TOP_ROUTE_ENV) \
+	$(TOP_ENV) $(TOP_CORNERS_ENV) $(TOP_ROUTE_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	  $(OPENROAD) -exit -log $(TOP)/eco.log flow/top/eco.tcl
 
 # fill and stream
