@@ -41,12 +41,29 @@ if {$missed} {
         -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
     set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
         $::env(ROUTE_ADJUSTMENT)
+    # Existing cells keep their masters and pins, and the round only adds
+    # buffers. With resizing and pin swaps allowed, the router stopped on a
+    # scan flop's SE pin without an access point (DRT-1231), also after its
+    # neighbours' nets had lost their wires. repair_design cannot work
+    # around cells held by dont_touch (RSZ-3006), so a cell that it resizes
+    # gets its old master back.
     global_route -start_incremental
     repair_design
     if {[catch {repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
-        -max_buffer_percent 2} message]} {
+        -max_buffer_percent 2 -skip_pin_swap} message]} {
         puts "eco: repair stopped: $message"
     }
+    set restored 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name]} continue
+        set master [lindex [dict get $cells $name] 0]
+        if {$master ne [[$inst getMaster] getName]} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            incr restored
+        }
+    }
+    puts "eco: $restored resized cells back on their old masters"
     detailed_placement
 
     set touched {}
@@ -75,8 +92,24 @@ if {$missed} {
     global_route -end_incremental
     global_connect
 
+    # The router can stop on a pin without an access point (DRT-1231) on a
+    # net that this round did not touch (a scan flop's SE in run top-08).
+    # Every signal net then loses its wires, keeps its guide, and is routed
+    # again.
     set_thread_count $::env(ROUTE_THREADS)
-    detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    if {[catch {detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+        if {![string match *DRT-1231* $message]} {
+            error $message
+        }
+        set count 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+        puts "eco: the router stopped on $message, $count nets are routed again"
+        detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    }
     set_thread_count $::env(THREADS)
     set violations [detailed_route_num_drvs]
     write_db $::env(OUT_DIR)/eco.odb
