@@ -80,7 +80,9 @@ pictures: $(TILE)/placed.odb $(TOP)/placed.odb
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
 
 .PHONY: pictures-final
-pictures-final: $(TILE)/final.odb
+pictures-final: $(TILE)/final.odb $(TOP)/final.odb
 	@mkdir -p runs/img
 	DATABASE=$(TILE)/final.odb RESOLUTION=0.2 IMAGE=runs/img/tile_final.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
+	DATABASE=$(TOP)/final.odb RESOLUTION=0.25 IMAGE=runs/img/top_final.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl

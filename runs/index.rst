@@ -152,9 +152,20 @@ them has run.
      -
      -
      - 14,274 after the tree
+   * - top-08
+     - scripts of 534d06e, tile-08 views
+     - top, final tile outline
+     - ECO, GDS, views, sign-off without drc (FAIL)
+     - -15.1 (sign-off)
+     - -27.0 (flow)
+     - -56.9 (shift, SS, sign-off)
+     - 0
+     - 0
+     -
+     - 13,085 own without taps, routed
 
 Records: tile-01-first-placement, tile-02-template-length,
 tile-03-l40-placement, top-01-first-placement, tile-04-route-trial,
 tile-05-outline-and-enable, tile-06-routed, tile-07-eco, tile-08-clean-rebuild, top-02-congestion,
 top-03-scan, top-04-clock-tree, top-05-route-proveout, top-06-final-outline,
-top-07-clock-tree-final-outline. Whole sign-off figures are in signoff.csv.
+top-07-clock-tree-final-outline, top-08-route-final-views. Whole sign-off figures are in signoff.csv.

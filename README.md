@@ -16,61 +16,66 @@ decision, seed engine, delay buffer and APB registers.
 
 ![Routed tile](runs/img/tile_final.png)
 
+![Routed top, run top-08](runs/img/top_final.png)
+
 Status
 ------
 
 The engine is not signed off. The RTL is frozen at commit 3735969. The tile
 is routed to GDS with its hand-off views, and its whole sign-off run gives
-SIGNOFF PASS (run tile-07). The top's flow has run to GDS and views only on
-interim views of an older, narrower tile (run top-05). On the tile's final
-outline the top has been carried to its clock tree only (run top-07), and no
-whole sign-off run exists at the top.
+SIGNOFF PASS (run tile-08, rebuilt from an empty build folder). The top is
+routed to GDS with its hand-off views on the tile's final views (run
+top-08). Its sign-off, run without drc and without the function checks that
+`make test` runs, gives SIGNOFF FAIL: setup misses by 15.1 ps at SS on two
+tile-to-argmax paths, hold misses in shift mode on the APB synchronizer
+inputs, and slew, port skew, VSS drop and one SDC item fail (see
+`signoff/pending`). Its drc check did not finish, so no whole sign-off run
+exists at the top.
 
 Figures come from the runs named in the table (see `runs/`), on the RTL of
 commit 3735969 and the scripts that each run record names. The tile's
-sign-off figures are those of `runs/signoff.csv` (run tile-07, scripts of
+sign-off figures are those of `runs/signoff.csv` (run tile-08, scripts of
 commit 9287fd9). Function figures come from `make test` on that RTL. Timing
 is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% derates and
 25 ps (setup) and 8 ps (hold) of uncertainty.
 
 | Target | Required | Measured | State |
 |---|---|---|---|
-| Core clock | 1.1 GHz (0.909 ns) | tile +12.0 ps setup at SS in the sign-off (tile-07); top +2.6 ps on interim views (top-05), +16.7 ps after the tree on the final outline (top-07) | tile met; top open |
-| Hold at SS and FF | no violation | tile +23.5 ps at SS and +9.0 ps at FF in the sign-off; top +20.5 / +1.1 ps on interim views (top-05) | tile met; top open |
+| Core clock | 1.1 GHz (0.909 ns) | tile +8.3 ps setup at SS in the sign-off (tile-08); top -15.1 ps at SS in its sign-off without drc (top-08), two endpoints | tile met; top open |
+| Hold at SS and FF | no violation | tile +23.7 ps at SS and +9.4 ps at FF in the sign-off (tile-08); top in function mode met at every corner, in shift mode -56.9 ps at SS and -29.7 ps at FF on the APB synchronizer inputs (top-08) | tile met; top open |
 | Sync latency | within 19 cycles of the mark's last sample | 17 cycles, the largest over the bench's marks | met in simulation |
 | Throughput | 8 samples a cycle, all 32 hypotheses every cycle | 8.0 delayed samples a cycle | met in simulation |
 | Bit-exact outputs | equal to the reference model | 11 top runs and 8 tile runs pass, and the tile's gate-level runs | met |
 | Mutants | 85% of 30, 70% of 20 in control | tile 30/30 and 18/20, top 29/30 and 18/20 (function runs of commit 8ee758c) | met |
 | Coverage | 90% of lines and branches | tile 100% and 100%, top 99.8% and 98.5% | met, in CI |
-| Template length | 24 to 40, nearest 26,000 placed tile cells | 40, tile 25,479 cells after routing (tile-07) | set |
+| Template length | 24 to 40, nearest 26,000 placed tile cells | 40, tile 25,479 cells after routing (tile-08) | set |
 | Engine size | about 225,000 cells | 8 x 25,479 + 11,823 placed at the top = 215,655 | the top's own logic is 8,773 cells against a plan of 17,000 |
 | Outline | L, bounding box about 2.5:1, notch 40% by 50% | 506.7 x 202.8 um (2.499:1), notch 40.0% by 50.1% (top-07, and CI) | met |
-| Tile utilization | 58% | 57.1% placed, 59.1% routed (tile-07) | met (58 +/- 2) |
-| Channels between tiles | at most 10 um | columns 8.15 um, spine 9.99 um (top-07) | met on the placed top |
-| Routing layers | tiles M1 to M6, top to M7, M8 and M9 power | tile routed on M2 to M6 (tile-07); top on M2 to M7 (top-05) | met on the routed tile; top not routed on its final floorplan |
-| SLVT share | at most 32% of cells | tile 10.3% routed, top 11.6% placed | met |
+| Tile utilization | 58% | 57.1% placed, 59.1% routed (tile-08) | met (58 +/- 2) |
+| Channels between tiles | at most 10 um | columns 8.15 um, spine 9.99 um (top-08, final database) | met |
+| Routing layers | tiles M1 to M6, top to M7, M8 and M9 power | tile routed on M2 to M6 (tile-08); top on M2 to M7 (top-08) | met |
+| SLVT share | at most 32% of cells | tile 10.3% routed; top on its final database by `make checks` (top-08) | met |
 | Scan | four chains a tile and four in the top | tile 514/515/514/515 flops; top 355/356/355/356 flops and 8 tile hops each, one lockup latch | tile traced and shifted on its final netlist; top chains traced on the stitched database (top-03), not shifted on a final netlist |
 | Core skew | within 100 ps | tile 29.6 ps in the sign-off; flat 85.2 ps at SS and 65.1 ps at FF by `checks/flat_timing.tcl` on the interim top (top-05) | tile met; flat skew open |
-| Static IR drop | 0.5% in the tile, 2.5% at the top | tile 0.30% in the sign-off; top VSS 5.3% in the sign-off of top-05, 4.33% with five feed points a bump | tile met; top open |
-| Port budgets | 320, 365, 455 ps and APB 4.0 ns | tile ports within 630 ps each way in the sign-off | tile met; top open |
+| Static IR drop | 0.5% in the tile, 2.5% at the top | tile 0.30% in the sign-off (tile-08); top VDD 1.92%, VSS 4.67% at an SRAM (top-08) | tile met; top VSS open |
+| Port budgets | 320, 365, 455 ps and APB 4.0 ns | tile ports within 630 ps each way in the sign-off; top port registers of core_clk spread 50.2 ps at SS against 45.5 (top-08) | tile met; top open |
 
 What is open
 ------------
 
-- The top must be rebuilt from its floorplan on the tile's final views and
-  routed, and the whole sign-off run at the top has not been made. Its
-  clock-tree, grid and ECO scripts changed after the last routed top run
-  (top-05), which found hold misses in shift mode between pclk and core_clk,
-  a 77 ps clock slew at one SRAM leaf, 4.3% VSS drop at the south edge
-  between the SRAMs and slew misses. Each has a script change that has not
-  yet been routed (see run top-05). On the final outline the clock tree
-  meets setup and hold (run top-07), but the SRAM clock pins arrive up to
-  577 ps against registers from 427 ps, which must be mended before
-  routing.
-- The project's own checks (`make checks`) fail at the top for want of its
-  final database, netlist and parasitics: flat timing, flat skew, the top's
-  floorplan targets on the routed database, chains, shift and four-state
-  simulation of the top's final netlist. At the tile every part passes.
+- The top's sign-off misses (run top-08, listed in `signoff/pending`):
+  setup -15.1 ps at SS on two paths from `u_tile5` into the argmax after
+  the ECO routed every net again, hold in shift mode on the APB
+  synchronizer inputs (-56.9 ps at SS, 35 endpoints), 20 pins over the
+  320 ps slew limit, core_clk port skew of 50 to 58 ps against 45.5 ps,
+  VSS drop of 4.67% at `u_dlybuf.u_sram0`, and a scan_in budget missing from the
+  sign-off configuration. The drc check has not completed at the top.
+- The top ECO's detailed routing stopped on a scan flop's SE pin without an
+  access point (DRT-1231), and the stage now routes every signal net again
+  when that happens, which cost 25 ps of setup. The cause was not found.
+- The four-state simulation of the top's synthesized and final netlists
+  leaves control outputs unknown in 369 of 855 cycles after reset. The
+  top's RTL and every tile netlist pass. It has not been analysed.
 - The tile's clock-tree stage comment counts six clock gates, where the RTL
   has five.
 - Mutant survivors of the function runs of commit 8ee758c, each with the
