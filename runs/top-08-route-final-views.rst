@@ -217,7 +217,29 @@ rest on four cores and had not finished when the session ended.
      - 0
      - 0 (router)
 
+The project's own checks ran on the final databases, netlists and
+parasitics of both levels (``make checks``, and the flat sessions also as
+``make flat-timing flat-skew CHECKS=build/checks_flat``)::
+
+    top_floorplan: pass      (channels 8.15 and 9.99 um, 0 of 304 pins off their edge)
+    slvt_share       pass  hailar_smd: 1218 SLVT of 13091 cells, 9.3% against at most 32%
+    scan_chains: pass
+    scan_shift_top: pass     (chains of 4,467 and 4,476 flops through the final netlists)
+    four_state_top_synth: FAIL, 369 unknown of 855 cycles checked
+    four_state_top_final: FAIL, 369 unknown of 855 cycles checked
+    flat_timing      FAIL  setup at SS: worst slack -47.7 ps, total negative slack -188.8 ps
+    flat_timing      pass  hold at SS: worst slack 21.7 ps; hold at FF: worst slack 7.2 ps
+    flat_skew        pass  core_clk at SS: 98.4 ps over 17811 flops, at most 100
+    flat_skew        pass  core_clk at FF: 81.8 ps over 17811 flops, at most 100
+
+The flat setup miss lies on the tiles' ``combine`` inputs, from
+``u_regs.combine_q_reg[1]`` through ``u_tile0/hold2157`` (an HB4xp67 of
+the tile's own hold repair, 417 ps at SS), 32.6 ps worse than the top's
+sign-off on the tile's views reads anywhere. The four-state miss of the
+top's netlists, whose RTL passes, was not analysed.
+
 The routed top is in ``runs/img/top_final.png`` (``make pictures-final``).
 
 Not run or not finished: the drc check at the top, a second ECO round for
-the setup miss, and the analysis of the DRT-1231 stop.
+the setup miss, the analysis of the DRT-1231 stop and of the four-state
+miss, and the self-test of the checks on these inputs.

@@ -41,7 +41,7 @@ is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% derates and
 
 | Target | Required | Measured | State |
 |---|---|---|---|
-| Core clock | 1.1 GHz (0.909 ns) | tile +8.3 ps setup at SS in the sign-off (tile-08); top -15.1 ps at SS in its sign-off without drc (top-08), two endpoints | tile met; top open |
+| Core clock | 1.1 GHz (0.909 ns) | tile +8.3 ps setup at SS in the sign-off (tile-08); top -15.1 ps at SS in its sign-off without drc (top-08), two endpoints; flat -47.7 ps at SS (TNS -188.8 ps) at `u_tile0/combine_q_reg[1]` by `checks/flat_timing.tcl` | tile met; top and flat open |
 | Hold at SS and FF | no violation | tile +23.7 ps at SS and +9.4 ps at FF in the sign-off (tile-08); top in function mode met at every corner, in shift mode -56.9 ps at SS and -29.7 ps at FF on the APB synchronizer inputs (top-08) | tile met; top open |
 | Sync latency | within 19 cycles of the mark's last sample | 17 cycles, the largest over the bench's marks | met in simulation |
 | Throughput | 8 samples a cycle, all 32 hypotheses every cycle | 8.0 delayed samples a cycle | met in simulation |
@@ -55,8 +55,8 @@ is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% derates and
 | Channels between tiles | at most 10 um | columns 8.15 um, spine 9.99 um (top-08, final database) | met |
 | Routing layers | tiles M1 to M6, top to M7, M8 and M9 power | tile routed on M2 to M6 (tile-08); top on M2 to M7 (top-08) | met |
 | SLVT share | at most 32% of cells | tile 10.3% routed; top on its final database by `make checks` (top-08) | met |
-| Scan | four chains a tile and four in the top | tile 514/515/514/515 flops; top 355/356/355/356 flops and 8 tile hops each, one lockup latch | tile traced and shifted on its final netlist; top chains traced on the stitched database (top-03), not shifted on a final netlist |
-| Core skew | within 100 ps | tile 29.6 ps in the sign-off; flat 85.2 ps at SS and 65.1 ps at FF by `checks/flat_timing.tcl` on the interim top (top-05) | tile met; flat skew open |
+| Scan | four chains a tile and four in the top | tile 514/515/514/515 flops; top 355/356/355/356 flops and 8 tile hops each, one lockup latch | met: both levels traced on their final databases and shifted through their final netlists, top chains of 4,467 and 4,476 flops with the tiles' final netlists (`make checks`, top-08) |
+| Core skew | within 100 ps | flat 98.4 ps at SS and 81.8 ps at FF over 17,811 flops by `checks/flat_timing.tcl` on both levels' final netlists and parasitics (top-08); tile port skew 18.6 ps in its sign-off | met |
 | Static IR drop | 0.5% in the tile, 2.5% at the top | tile 0.30% in the sign-off (tile-08); top VDD 1.92%, VSS 4.67% at an SRAM (top-08) | tile met; top VSS open |
 | Port budgets | 320, 365, 455 ps and APB 4.0 ns | tile ports within 630 ps each way in the sign-off; top port registers of core_clk spread 50.2 ps at SS against 45.5 (top-08) | tile met; top open |
 
@@ -73,6 +73,11 @@ What is open
 - The top ECO's detailed routing stopped on a scan flop's SE pin without an
   access point (DRT-1231), and the stage now routes every signal net again
   when that happens, which cost 25 ps of setup. The cause was not found.
+- Flat timing at SS across both levels misses setup by 47.7 ps (TNS
+  -188.8 ps) on the `combine` inputs of the tiles, from
+  `u_regs.combine_q_reg[1]` through a 417 ps hold cell inside the tile,
+  where the top's sign-off on the tile's views reads -15.1 ps elsewhere.
+  Flat hold is met (+21.7 ps at SS, +7.2 ps at FF).
 - The four-state simulation of the top's synthesized and final netlists
   leaves control outputs unknown in 369 of 855 cycles after reset. The
   top's RTL and every tile netlist pass. It has not been analysed.
