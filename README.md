@@ -35,7 +35,9 @@ exists at the top.
 Figures come from the runs named in the table (see `runs/`), on the RTL of
 commit 3735969 and the scripts that each run record names. The tile's
 sign-off figures are those of `runs/signoff.csv` (run tile-08, scripts of
-commit 9287fd9). Function figures come from `make test` on that RTL. Timing
+commit 9287fd9). The top's figures are those of run top-08 (scripts of commit
+534d06e), from its sign-off without drc and from `make checks`. Function
+figures come from `make test` on that RTL. Timing
 is at SS (0.63 V, 100 C) for setup and FF for hold, with 5% derates and
 25 ps (setup) and 8 ps (hold) of uncertainty.
 
@@ -107,8 +109,8 @@ What is open
   twice the planned sizes of the requirements (26,000 and 17,000), so the
   sign-off's size bar is looser than intended. The item is listed in
   `signoff/pending`.
-- `make test` took 10 minutes 50 seconds from a clean checkout of commit
-  af09d84, with other runs on the machine.
+- `make test` took 15 minutes from a clean checkout of commit cb2d40f,
+  beside the top's routing on the same machine.
 
 RTL freeze
 ----------
