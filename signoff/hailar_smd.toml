@@ -71,6 +71,20 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# In function mode scan_in keeps the budget of the edge whose clock its
+# chain starts on: chain 0 starts with the pclk flops (the APB edge's), the
+# others with core_clk flops (the west edge's). A '?' stands for each
+# bracket of the port's name.
+[[timing.port]]
+name = ["scan_in?0?"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in?1?", "scan_in?2?", "scan_in?3?"]
+modes = ["func"]
+input_ns = [0.0, 0.320]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
