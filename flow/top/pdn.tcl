@@ -96,10 +96,14 @@ pdngen
 
 # bumps
 # Landings sit on the M9 straps, every other strap of a rail and every two
-# mesh pitches along it, so that bumps of one rail are 50 um apart. The rows
-# are anchored at the SRAMs' centre line, which puts the VDD landing over the
-# west SRAM and the VSS landing over the east one. Each landing is a
-# pad-length stretch of its strap and becomes a pin of the block.
+# mesh pitches along it, so that bumps of one rail are 50 um apart. Each
+# rail's rows are anchored at its own M8 strap nearest the SRAMs' centre
+# line, which puts the VDD landing over the west SRAM and the VSS landing
+# over the east one, each on a crossing of its rail's M8 and M9 straps.
+# With the VSS rows on the centre line, between two VSS M8 straps, the thin
+# M9 carried the current 12 um to M8 and VSS dropped 4.7% at the SRAMs.
+# Each landing is a pad-length stretch of its strap and becomes a pin of
+# the block.
 set landing_length 10.0
 set bump_pitch [expr {2 * $mesh_pitch}]
 
@@ -113,6 +117,17 @@ proc m9_straps {net_name} {
         }
     }
     return [lsort -real -index 0 $straps]
+}
+
+proc m8_rows {net_name} {
+    set rows {}
+    foreach swire [[$::block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M8"} continue
+            lappend rows [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    return [lsort -real -unique $rows]
 }
 
 proc nearest {straps x} {
@@ -136,6 +151,11 @@ foreach net_name {VDD VSS} sram [lrange $srams 0 1] {
     if {abs([lindex $straps $anchor 0] - $sram_x) > $reach} {
         error "no $net_name strap over [$sram getName]"
     }
+    set rows [m8_rows $net_name]
+    set row_y [lindex $rows [nearest $rows $sram_y]]
+    if {abs($row_y - $sram_y) > [microns [[$sram getBBox] getDY]] / 2 - $landing_length / 2} {
+        error "no $net_name M8 strap over [$sram getName]"
+    }
     set bterm [$block findBTerm $net_name]
     if {$bterm eq "NULL"} {
         set bterm [odb::dbBTerm_create $net $net_name]
@@ -144,8 +164,8 @@ foreach net_name {VDD VSS} sram [lrange $srams 0 1] {
     $bterm setIoType INOUT
     for {set index [expr {$anchor % 2}]} {$index < [llength $straps]} {incr index 2} {
         lassign [lindex $straps $index] x y0 y1
-        set first [expr {int(ceil(($y0 + $landing_length / 2 - $sram_y) / $bump_pitch))}]
-        for {set y [expr {$sram_y + $first * $bump_pitch}]} {$y + $landing_length / 2 <= $y1} \
+        set first [expr {int(ceil(($y0 + $landing_length / 2 - $row_y) / $bump_pitch))}]
+        for {set y [expr {$row_y + $first * $bump_pitch}]} {$y + $landing_length / 2 <= $y1} \
             {set y [expr {$y + $bump_pitch}]} {
             set pin [odb::dbBPin_create $bterm]
             odb::dbBox_create $pin [[ord::get_db_tech] findLayer M9] \
