@@ -72,16 +72,10 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 # In function mode scan_in keeps the budget of the edge whose clock its
-# chain starts on: chain 0 starts with the pclk flops (the APB edge's), the
-# others with core_clk flops (the west edge's). A '?' stands for each
-# bracket of the port's name.
+# chain starts on, the APB edge's (4 ns) for chain 0 and the west edge's
+# for the others. The entry gives the tighter of the two, which both meet.
 [[timing.port]]
-name = ["scan_in?0?"]
-modes = ["func"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["scan_in?1?", "scan_in?2?", "scan_in?3?"]
+name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.320]
 
@@ -91,7 +85,9 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# Bump landings on the M9 straps, as the power grid stage places them.
+# Bump landings on the M9 straps, as the power grid stage places them. The
+# block below is the file build/top/bumps.toml that flow/top/pdn.tcl writes,
+# copied here unchanged.
 [power]
 sources.VDD = [
   ["M9", 34.026, 44.480],
@@ -206,114 +202,114 @@ sources.VDD = [
   ["M9", 484.026, 52.480],
 ]
 sources.VSS = [
-  ["M9", 21.526, 44.480],
-  ["M9", 21.526, 46.480],
-  ["M9", 21.526, 48.480],
-  ["M9", 21.526, 50.480],
-  ["M9", 21.526, 52.480],
-  ["M9", 21.526, 94.480],
-  ["M9", 21.526, 96.480],
-  ["M9", 21.526, 98.480],
-  ["M9", 21.526, 100.480],
-  ["M9", 21.526, 102.480],
-  ["M9", 21.526, 144.480],
-  ["M9", 21.526, 146.480],
-  ["M9", 21.526, 148.480],
-  ["M9", 21.526, 150.480],
-  ["M9", 21.526, 152.480],
-  ["M9", 71.526, 44.480],
-  ["M9", 71.526, 46.480],
-  ["M9", 71.526, 48.480],
-  ["M9", 71.526, 50.480],
-  ["M9", 71.526, 52.480],
-  ["M9", 71.526, 94.480],
-  ["M9", 71.526, 96.480],
-  ["M9", 71.526, 98.480],
-  ["M9", 71.526, 100.480],
-  ["M9", 71.526, 102.480],
-  ["M9", 71.526, 144.480],
-  ["M9", 71.526, 146.480],
-  ["M9", 71.526, 148.480],
-  ["M9", 71.526, 150.480],
-  ["M9", 71.526, 152.480],
-  ["M9", 121.526, 44.480],
-  ["M9", 121.526, 46.480],
-  ["M9", 121.526, 48.480],
-  ["M9", 121.526, 50.480],
-  ["M9", 121.526, 52.480],
-  ["M9", 121.526, 94.480],
-  ["M9", 121.526, 96.480],
-  ["M9", 121.526, 98.480],
-  ["M9", 121.526, 100.480],
-  ["M9", 121.526, 102.480],
-  ["M9", 121.526, 144.480],
-  ["M9", 121.526, 146.480],
-  ["M9", 121.526, 148.480],
-  ["M9", 121.526, 150.480],
-  ["M9", 121.526, 152.480],
-  ["M9", 171.526, 44.480],
-  ["M9", 171.526, 46.480],
-  ["M9", 171.526, 48.480],
-  ["M9", 171.526, 50.480],
-  ["M9", 171.526, 52.480],
-  ["M9", 171.526, 94.480],
-  ["M9", 171.526, 96.480],
-  ["M9", 171.526, 98.480],
-  ["M9", 171.526, 100.480],
-  ["M9", 171.526, 102.480],
-  ["M9", 171.526, 144.480],
-  ["M9", 171.526, 146.480],
-  ["M9", 171.526, 148.480],
-  ["M9", 171.526, 150.480],
-  ["M9", 171.526, 152.480],
-  ["M9", 221.526, 44.480],
-  ["M9", 221.526, 46.480],
-  ["M9", 221.526, 48.480],
-  ["M9", 221.526, 50.480],
-  ["M9", 221.526, 52.480],
-  ["M9", 221.526, 94.480],
-  ["M9", 221.526, 96.480],
-  ["M9", 221.526, 98.480],
-  ["M9", 221.526, 100.480],
-  ["M9", 221.526, 102.480],
-  ["M9", 221.526, 144.480],
-  ["M9", 221.526, 146.480],
-  ["M9", 221.526, 148.480],
-  ["M9", 221.526, 150.480],
-  ["M9", 221.526, 152.480],
-  ["M9", 271.526, 44.480],
-  ["M9", 271.526, 46.480],
-  ["M9", 271.526, 48.480],
-  ["M9", 271.526, 50.480],
-  ["M9", 271.526, 52.480],
-  ["M9", 271.526, 94.480],
-  ["M9", 271.526, 96.480],
-  ["M9", 271.526, 98.480],
-  ["M9", 271.526, 100.480],
-  ["M9", 271.526, 102.480],
-  ["M9", 271.526, 144.480],
-  ["M9", 271.526, 146.480],
-  ["M9", 271.526, 148.480],
-  ["M9", 271.526, 150.480],
-  ["M9", 271.526, 152.480],
-  ["M9", 321.526, 44.480],
-  ["M9", 321.526, 46.480],
-  ["M9", 321.526, 48.480],
-  ["M9", 321.526, 50.480],
-  ["M9", 321.526, 52.480],
-  ["M9", 371.526, 44.480],
-  ["M9", 371.526, 46.480],
-  ["M9", 371.526, 48.480],
-  ["M9", 371.526, 50.480],
-  ["M9", 371.526, 52.480],
-  ["M9", 421.526, 44.480],
-  ["M9", 421.526, 46.480],
-  ["M9", 421.526, 48.480],
-  ["M9", 421.526, 50.480],
-  ["M9", 421.526, 52.480],
-  ["M9", 471.526, 44.480],
-  ["M9", 471.526, 46.480],
-  ["M9", 471.526, 48.480],
-  ["M9", 471.526, 50.480],
-  ["M9", 471.526, 52.480],
+  ["M9", 21.526, 31.980],
+  ["M9", 21.526, 33.980],
+  ["M9", 21.526, 35.980],
+  ["M9", 21.526, 37.980],
+  ["M9", 21.526, 39.980],
+  ["M9", 21.526, 81.980],
+  ["M9", 21.526, 83.980],
+  ["M9", 21.526, 85.980],
+  ["M9", 21.526, 87.980],
+  ["M9", 21.526, 89.980],
+  ["M9", 21.526, 131.980],
+  ["M9", 21.526, 133.980],
+  ["M9", 21.526, 135.980],
+  ["M9", 21.526, 137.980],
+  ["M9", 21.526, 139.980],
+  ["M9", 71.526, 31.980],
+  ["M9", 71.526, 33.980],
+  ["M9", 71.526, 35.980],
+  ["M9", 71.526, 37.980],
+  ["M9", 71.526, 39.980],
+  ["M9", 71.526, 81.980],
+  ["M9", 71.526, 83.980],
+  ["M9", 71.526, 85.980],
+  ["M9", 71.526, 87.980],
+  ["M9", 71.526, 89.980],
+  ["M9", 71.526, 131.980],
+  ["M9", 71.526, 133.980],
+  ["M9", 71.526, 135.980],
+  ["M9", 71.526, 137.980],
+  ["M9", 71.526, 139.980],
+  ["M9", 121.526, 31.980],
+  ["M9", 121.526, 33.980],
+  ["M9", 121.526, 35.980],
+  ["M9", 121.526, 37.980],
+  ["M9", 121.526, 39.980],
+  ["M9", 121.526, 81.980],
+  ["M9", 121.526, 83.980],
+  ["M9", 121.526, 85.980],
+  ["M9", 121.526, 87.980],
+  ["M9", 121.526, 89.980],
+  ["M9", 121.526, 131.980],
+  ["M9", 121.526, 133.980],
+  ["M9", 121.526, 135.980],
+  ["M9", 121.526, 137.980],
+  ["M9", 121.526, 139.980],
+  ["M9", 171.526, 31.980],
+  ["M9", 171.526, 33.980],
+  ["M9", 171.526, 35.980],
+  ["M9", 171.526, 37.980],
+  ["M9", 171.526, 39.980],
+  ["M9", 171.526, 81.980],
+  ["M9", 171.526, 83.980],
+  ["M9", 171.526, 85.980],
+  ["M9", 171.526, 87.980],
+  ["M9", 171.526, 89.980],
+  ["M9", 171.526, 131.980],
+  ["M9", 171.526, 133.980],
+  ["M9", 171.526, 135.980],
+  ["M9", 171.526, 137.980],
+  ["M9", 171.526, 139.980],
+  ["M9", 221.526, 31.980],
+  ["M9", 221.526, 33.980],
+  ["M9", 221.526, 35.980],
+  ["M9", 221.526, 37.980],
+  ["M9", 221.526, 39.980],
+  ["M9", 221.526, 81.980],
+  ["M9", 221.526, 83.980],
+  ["M9", 221.526, 85.980],
+  ["M9", 221.526, 87.980],
+  ["M9", 221.526, 89.980],
+  ["M9", 221.526, 131.980],
+  ["M9", 221.526, 133.980],
+  ["M9", 221.526, 135.980],
+  ["M9", 221.526, 137.980],
+  ["M9", 221.526, 139.980],
+  ["M9", 271.526, 31.980],
+  ["M9", 271.526, 33.980],
+  ["M9", 271.526, 35.980],
+  ["M9", 271.526, 37.980],
+  ["M9", 271.526, 39.980],
+  ["M9", 271.526, 81.980],
+  ["M9", 271.526, 83.980],
+  ["M9", 271.526, 85.980],
+  ["M9", 271.526, 87.980],
+  ["M9", 271.526, 89.980],
+  ["M9", 271.526, 131.980],
+  ["M9", 271.526, 133.980],
+  ["M9", 271.526, 135.980],
+  ["M9", 271.526, 137.980],
+  ["M9", 271.526, 139.980],
+  ["M9", 321.526, 31.980],
+  ["M9", 321.526, 33.980],
+  ["M9", 321.526, 35.980],
+  ["M9", 321.526, 37.980],
+  ["M9", 321.526, 39.980],
+  ["M9", 371.526, 31.980],
+  ["M9", 371.526, 33.980],
+  ["M9", 371.526, 35.980],
+  ["M9", 371.526, 37.980],
+  ["M9", 371.526, 39.980],
+  ["M9", 421.526, 31.980],
+  ["M9", 421.526, 33.980],
+  ["M9", 421.526, 35.980],
+  ["M9", 421.526, 37.980],
+  ["M9", 421.526, 39.980],
+  ["M9", 471.526, 31.980],
+  ["M9", 471.526, 33.980],
+  ["M9", 471.526, 35.980],
+  ["M9", 471.526, 37.980],
+  ["M9", 471.526, 39.980],
 ]
