@@ -65,3 +65,15 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_input_delay 0 -clock pclk [get_ports presetn]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
+
+# bridge crossings
+# The bridge's request, echo, acknowledge and flag, and the data that they
+# qualify, cross between pclk and core_clk as in function mode. While
+# scan_en is high a scan flop ignores D, and the synchronizers' first stages
+# are plain flops that no chain reads, so these paths lose their hold check
+# here, as in function mode. Their setup stays bounded by the shift period,
+# and chain 0's own crossing through the lockup latch keeps both checks.
+set_false_path -hold -to [get_clocks core_clk] \
+    -from [get_cells {u_apb_bus.req_q_reg u_apb_bus.echo_q_reg u_apb_bus.req_addr_q_reg* u_apb_bus.req_write_q_reg u_apb_bus.req_wdata_q_reg*}]
+set_false_path -hold -to [get_clocks pclk] \
+    -from [get_cells {u_apb_bus.u_sync_ack.d_reg* u_apb_bus.u_sync_flag.d_reg* u_apb_core.resp_rdata_q_reg* u_apb_core.resp_err_q_reg}]

@@ -33,7 +33,7 @@ TOP_ENV := \
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
-top-place: $(TOP)/placed.odb
+top-place: $(TOP)/placed.odb $(TOP)/place_shift.ok
 
 # synthesis
 $(TOP)/synth.hash: $(TILE_SLOW_LIB) FORCE
@@ -72,7 +72,7 @@ TOP_SCAN_PLAIN := *u_sync_*.meta_q_reg* *u_sync_*.q_reg*
 PORT_BUFFER := BUFx2_ASAP7_75t_R
 
 $(TOP)/place.hash: $(TOP)/pdn.odb FORCE
-	$(call stamp,$(TOP)/pdn.odb flow/common.tcl flow/top/place.tcl flow/top/mode.tcl $(TOP_SDC) $(TOP_SHIFT_SDC),\
+	$(call stamp,$(TOP)/pdn.odb flow/common.tcl flow/top/place.tcl $(TOP_SDC),\
 	  $(SCAN_SWAP) $(TOP_SCAN_PLAIN) $(PORT_BUFFER) $(SLVT_LIMIT_PCT) $(TIE_LOW) $(TIE_HIGH) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER))
 
 $(TOP)/placed.odb: $(TOP)/place.hash
@@ -81,8 +81,22 @@ $(TOP)/placed.odb: $(TOP)/place.hash
 	  MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	  QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -log $(TOP)/place.log flow/top/place.tcl
-	$(TOP_ENV) DATABASE=$@ SDC=$(TOP_SHIFT_SDC) \
-	  $(OPENROAD) -exit -log $(TOP)/place_shift.log flow/top/mode.tcl
+
+# shift mode checks
+# The shift constraints are read on the placed and on the stitched
+# database. The check gates the next stage but does not change its
+# database, so a change to the shift constraints places nothing again.
+define shift_check
+$(TOP)/$(1)_shift.hash: $(TOP)/$(2) FORCE
+	$$(call stamp,$(TOP)/$(2) flow/common.tcl flow/top/mode.tcl $(TOP_SHIFT_SDC))
+
+$(TOP)/$(1)_shift.ok: $(TOP)/$(1)_shift.hash
+	$$(TOP_ENV) DATABASE=$(TOP)/$(2) SDC=$(TOP_SHIFT_SDC) \
+	  $$(OPENROAD) -exit -log $(TOP)/$(1)_shift.log flow/top/mode.tcl
+	touch $$@
+endef
+$(eval $(call shift_check,place,placed.odb))
+$(eval $(call shift_check,scan,scan.odb))
 
 # floorplan targets
 top-check: $(TOP)/placed.odb
@@ -93,17 +107,15 @@ top-check: $(TOP)/placed.odb
 SCAN_LOCKUP := DLLx1_ASAP7_75t_L
 SCAN_GATE := AND2x2_ASAP7_75t_R
 .PHONY: top-scan top-cts top-route top-eco top-final top-views
-top-scan: $(TOP)/scan.odb
+top-scan: $(TOP)/scan.odb $(TOP)/scan_shift.ok
 
 $(TOP)/scan.hash: $(TOP)/placed.odb FORCE
-	$(call stamp,$(TOP)/placed.odb flow/common.tcl flow/scan.tcl flow/top/scan.tcl flow/top/mode.tcl $(TOP_SDC) $(TOP_SHIFT_SDC),\
+	$(call stamp,$(TOP)/placed.odb flow/common.tcl flow/scan.tcl flow/top/scan.tcl $(TOP_SDC),\
 	  $(SCAN_LOCKUP) $(SCAN_GATE) $(PORT_BUFFER))
 
-$(TOP)/scan.odb $(TOP)/chains.tsv &: $(TOP)/scan.hash
+$(TOP)/scan.odb $(TOP)/chains.tsv &: $(TOP)/scan.hash | $(TOP)/place_shift.ok
 	$(TOP_ENV) SCAN_LOCKUP=$(SCAN_LOCKUP) SCAN_GATE=$(SCAN_GATE) SCAN_BUFFER=$(PORT_BUFFER) \
 	  $(OPENROAD) -exit -log $(TOP)/scan.log flow/top/scan.tcl
-	$(TOP_ENV) DATABASE=$(TOP)/scan.odb SDC=$(TOP_SHIFT_SDC) \
-	  $(OPENROAD) -exit -log $(TOP)/scan_shift.log flow/top/mode.tcl
 
 # clock trees
 # Both corners are loaded from here on, each with the tile's and the SRAM's
@@ -128,7 +140,7 @@ $(TOP)/cts.hash: $(TOP)/scan.odb FORCE
 	$(call stamp,$(TOP)/scan.odb $(TILE_SLOW_LIB) $(TILE_FAST_LIB) flow/common.tcl flow/top/corners.tcl flow/top/cts.tcl $(TOP_SDC),\
 	  $(TOP_CORNERS_TEXT) $(TOP_CLOCK_ROOT_BUFFER) $(TOP_CLOCK_BUFFERS) $(TOP_CLOCK_DELAY_BUFFER))
 
-$(TOP)/cts.odb: $(TOP)/cts.hash | $(SLOW_LIBS) $(FAST_LIBS)
+$(TOP)/cts.odb: $(TOP)/cts.hash | $(SLOW_LIBS) $(FAST_LIBS) $(TOP)/scan_shift.ok
 	$(TOP_ENV) $(TOP_CORNERS_ENV) \
 	  CLOCK_ROOT_BUFFER=$(TOP_CLOCK_ROOT_BUFFER) CLOCK_BUFFERS='$(TOP_CLOCK_BUFFERS)' \
 	  CLOCK_DELAY_BUFFER=$(TOP_CLOCK_DELAY_BUFFER) \
