@@ -94,6 +94,127 @@ proc balance_trunk {block master_name} {
     puts "trunk balance at global route: $count delay buffers"
 }
 
+# port registers
+# Sign-off holds the registers on the data ports to within 5% of the period
+# of their mean arrival. Routed, the west edge's input registers came out
+# 47 ps after that mean at SS and 49 ps at FF, at the end of a long clock
+# wire, and the delay line's output registers up to 42 ps before it (run
+# top-08), where the estimate had shown 16 and 23 ps. With the global
+# route's parasitics, every leaf whose port registers lie below their mean
+# gets one delay buffer in front of its registers, a round at a time, until
+# the latest port register is within the window of the mean at both
+# corners.
+proc port_clock_pins {} {
+    set pins {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        set direction [get_property $port direction]
+        if {$name in {core_clk pclk core_rst_n presetn scan_en} || [string match scan_* $name]} continue
+        if {$direction ni {input output}} continue
+        if {$direction eq "input"} {
+            set paths [find_timing_paths -from $port -path_delay max -group_path_count 10000 -endpoint_path_count 1]
+            set side endpoint
+        } else {
+            set paths [find_timing_paths -to $port -path_delay max -group_path_count 10000 -endpoint_path_count 10000]
+            set side startpoint
+        }
+        foreach path $paths {
+            if {[catch {get_cells -of_objects [get_property $path $side]} cell]} continue
+            foreach pin [get_pins -of_objects $cell] {
+                if {[get_property $pin lib_pin_name] eq "CLK"} {
+                    dict set pins [get_full_name $pin] 1
+                }
+            }
+        }
+    }
+    return [dict keys $pins]
+}
+
+# port register arrivals by leaf net, and the mean and latest at each corner
+proc port_arrivals {names} {
+    estimate_parasitics -global_routing
+    set arrivals {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+        if {[get_full_name $pin] in $names} {
+            dict set arrivals [[[sta::sta_to_db_pin $pin] getNet] getName] [get_full_name $pin] $corners
+        }
+    }
+    set figures {}
+    foreach corner {slow fast} {
+        set values {}
+        dict for {leaf pins} $arrivals {
+            dict for {pin corners} $pins {
+                lappend values [dict get $corners $corner]
+            }
+        }
+        set mean [balance_mean $values]
+        dict set figures $corner [list $mean [expr {[tcl::mathfunc::max {*}$values] - $mean}] \
+            [expr {$mean - [tcl::mathfunc::min {*}$values]}]]
+    }
+    return [list $arrivals $figures]
+}
+
+proc balance_ports {block master_name window} {
+    set master [[ord::get_db] findMaster $master_name]
+    set names [port_clock_pins]
+    set count 0
+    for {set round 0} {$round < 6} {incr round} {
+        lassign [port_arrivals $names] arrivals figures
+        set late 0
+        set text {}
+        foreach corner {slow fast} {
+            lassign [dict get $figures $corner] mean after before
+            set late [expr {max($late, $after)}]
+            lappend text [format "%s mean %.1f ps, +%.1f/-%.1f ps" $corner [expr {$mean * 1e12}] \
+                [expr {$after * 1e12}] [expr {$before * 1e12}]]
+        }
+        puts "port balance $round: [llength $names] registers, [join $text {, }]"
+        if {$late <= $window} break
+
+        set mean [lindex [dict get $figures slow] 0]
+        set leaves {}
+        dict for {leaf pins} $arrivals {
+            set values {}
+            dict for {pin corners} $pins {
+                lappend values [dict get $corners slow]
+            }
+            if {[balance_mean $values] < $mean} {
+                lappend leaves $leaf
+            }
+        }
+        if {![llength $leaves]} break
+
+        global_route -start_incremental
+        foreach leaf $leaves {
+            set net [$block findNet $leaf]
+            set registers {}
+            set location ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set location [[$iterm getInst] getLocation]
+                } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+                    lappend registers $iterm
+                }
+            }
+            set name "clock_port_delay_$count"
+            incr count
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setLocation {*}$location
+            $inst setPlacementStatus PLACED
+            set output [odb::dbNet_create $block "${name}_y"]
+            foreach iterm $registers {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            [$inst findITerm A] connect $net
+            [$inst findITerm Y] connect $output
+        }
+        detailed_placement
+        global_route -end_incremental
+    }
+    puts "port balance at global route: $count delay buffers"
+}
+
 set min_layer $::env(MIN_ROUTING_LAYER)
 set max_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $min_layer-$max_layer -clock $::env(MIN_CLOCK_LAYER)-$max_layer
@@ -102,4 +223,5 @@ global_route
 estimate_parasitics -global_routing
 report_corners "global route"
 balance_trunk $block $::env(CLOCK_DELAY_BUFFER)
+balance_ports $block $::env(CLOCK_DELAY_BUFFER) 25e-12
 write_db $::env(OUT_DIR)/balanced.odb

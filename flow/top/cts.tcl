@@ -378,6 +378,7 @@ global_connect
 # registers, which exists only once the tree is built.
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+set_max_transition 150 [current_design]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners "before repair"

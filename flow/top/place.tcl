@@ -20,6 +20,12 @@ check_supplies
 # They are read after the swap, so that scan_en held low reaches every SE.
 set_parasitic_model
 read_constraints $::env(SDC)
+
+# The tiles' input pins carry no slew limit, and the hold cells behind them
+# slow down with a slow edge (an HB4 took 417 ps at 267 ps in the flat
+# timing of run top-08). Every net of the top is therefore held to 150 ps
+# in the flow, which the sign-off constraints do not ask.
+set_max_transition 150 [current_design]
 remove_buffers
 
 # port buffers

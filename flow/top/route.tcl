@@ -7,6 +7,7 @@ set_parasitic_model
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+set_max_transition 150 [current_design]
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
 
