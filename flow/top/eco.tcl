@@ -93,11 +93,49 @@ if {$missed} {
     global_connect
 
     # The router can stop on a pin without an access point (DRT-1231) on a
-    # net that this round did not touch (a scan flop's SE in run top-08).
-    # Every signal net then loses its wires, keeps its guide, and is routed
-    # again.
+    # net that this round did not touch (a scan flop's SE in run top-08,
+    # also with access points computed anew). The nets of that cell and of
+    # every cell within a micron of it then lose their wires and the router
+    # runs again. Should it stop once more, every signal net loses its
+    # wires, keeps its guide, and is routed again.
     set_thread_count $::env(ROUTE_THREADS)
-    if {[catch {detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    utl::teeStringBegin
+    set routed [expr {![catch {detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]}]
+    set output [utl::teeStringEnd]
+    if {!$routed && [string match *DRT-1231* $message]} {
+        set pin ""
+        regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $output -> pin
+        set stuck NULL
+        foreach name [list $pin [string map {\\ {}} $pin]] {
+            if {$name ne "" && [$block findInst $name] ne "NULL"} {
+                set stuck [$block findInst $name]
+            }
+        }
+        if {$stuck eq "NULL"} {
+            puts "eco: no cell found for the router's pin '$pin'"
+        } else {
+            set box [$stuck getBBox]
+            set margin [$block getDbUnitsPerMicron]
+            set nets {}
+            foreach inst [$block getInsts] {
+                set other [$inst getBBox]
+                if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin} continue
+                if {[$other yMax] < [$box yMin] - $margin || [$other yMin] > [$box yMax] + $margin} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                        dict set nets [$net getName] $net
+                    }
+                }
+            }
+            dict for {name net} $nets {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "eco: the router stopped at $pin, [dict size $nets] nets around it are routed again"
+            set routed [expr {![catch {detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]}]
+        }
+    }
+    if {!$routed} {
         if {![string match *DRT-1231* $message]} {
             error $message
         }
