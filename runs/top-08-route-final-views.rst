@@ -240,6 +240,32 @@ top's netlists, whose RTL passes, was not analysed.
 
 The routed top is in ``runs/img/top_final.png`` (``make pictures-final``).
 
-Not run or not finished: the drc check at the top, a second ECO round for
-the setup miss, the analysis of the DRT-1231 stop and of the four-state
-miss, and the self-test of the checks on these inputs.
+Not run or not finished in that session: the drc check at the top, a
+second ECO round for the setup miss, the analysis of the DRT-1231 stop and
+of the four-state miss, and the self-test of the checks on these inputs.
+
+Whole sign-off
+--------------
+
+The whole sign-off of the same databases ran the next day (``signoff run
+signoff/hailar_smd.toml -j 10 --record``, commit ca50f62, 64.5 minutes, of
+which drc took 64 on 215 sampled windows)::
+
+    PASS  drc          3 of 3 items passed, 3861 s
+          note: the deck ran on 215 of the die's 1071 windows; --seed draws others
+    PASS  lvs          7 of 7 items passed, 1041 s
+    PASS  mutants      2 of 2 items passed, 1264 s
+    FAIL  sdc          unmatched: [[timing.port]] scan_in?0? matches no port
+    SIGNOFF FAIL hailar_smd (not signed off): 24 passed; failed: ir, slack,
+    clocks, electrical, sdc
+
+Every other miss is the one listed above. The configuration's new scan_in
+budgets named the ports with '?' for each bracket, which matches nothing,
+so the sdc check failed on its own entry as well as on the missing budget.
+A single entry for ``scan_in*`` with the west edge's budget passed the sdc
+check alone on the same databases.
+
+A trial of the next ECO on ``routed.odb`` computed the access points anew
+(``pin_access``) before detailed routing. The router stopped on the same
+pin, ``u_feeder.u_sector_ctl.slot_q_reg[12]/SE``, at the same point, and
+the full reroute gave the same -15.1 ps.
