@@ -4,8 +4,10 @@
 # Synchronizer flops (inside a u_sync_* instance) may stay plain, so that no
 # chain passes through one. The chains themselves are judged by
 # checks/scan_chains.tcl.
+# The walk ends after 512 buffers. The 150 ps slew limit of the top's flow
+# strung 66 buffers between scan_en and the west edge's flops (run top-09).
 proc buffered_from {net port} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 512 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getName] eq $port && [$bterm getIoType] eq "INPUT"} {
                 return 1
