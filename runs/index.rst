@@ -163,9 +163,32 @@ them has run.
      - 0
      -
      - 13,085 own without taps, routed
+   * - top-09
+     - scripts of 26de55c, tile-08 views
+     - top, new bump landings, 150 ps slew limit, port balance
+     - ECO, GDS, views; sign-off stopped
+     - +9.9 (flow)
+     - 0 (flow)
+     - -3.6 (FF, flow)
+     - 0
+     - 0
+     -
+     - 13,849 own without taps, routed
+   * - top-10
+     - scripts of 4c18299, routed database of top-09
+     - top, ECO with clock trim
+     - ECO, GDS, views, whole sign-off (FAIL on clocks only)
+     - +27.8 (sign-off)
+     - 0
+     - +4.4 (FF, sign-off)
+     - 0
+     - 0
+     -
+     - 13,894 own, final
 
 Records: tile-01-first-placement, tile-02-template-length,
 tile-03-l40-placement, top-01-first-placement, tile-04-route-trial,
 tile-05-outline-and-enable, tile-06-routed, tile-07-eco, tile-08-clean-rebuild, top-02-congestion,
 top-03-scan, top-04-clock-tree, top-05-route-proveout, top-06-final-outline,
-top-07-clock-tree-final-outline, top-08-route-final-views. Whole sign-off figures are in signoff.csv.
+top-07-clock-tree-final-outline, top-08-route-final-views, top-09-grid-slew-ports,
+top-10-clock-trim. Whole sign-off figures are in signoff.csv.
