@@ -566,8 +566,9 @@ Tiles use M1 and M2 rails with M5 and M6 straps, and their supply pins are on
 M6. The top region and the channel have their own rails and M5 and M6 straps,
 and the SRAMs get M5 and M6 straps down to their M4 supply pins. Above
 everything a mesh on M8 and M9 joins the tiles' M6 pins and the top's M6 straps
-through M7. It is fed at pad-sized bump landings on the M9 straps, 50 um apart
-or closer for each rail, with a pair over the SRAMs. The static IR-drop limit
+through M7. It is fed at pad-sized bump landings on the M9 straps, each where
+an M8 strap of its own rail crosses, 50 um apart or closer for each rail, with
+a pair over the SRAMs. The static IR-drop limit
 of 3% is split into 0.5% inside a tile and 2.5% from the bumps to the tile
 pins, because a tile's drop from its own pins is small and the SRAMs (6 mW
 each, 4.3 W/mm2) load the top.
