@@ -67,3 +67,10 @@ min = 8.0
 [[goal]]
 figure = "bench_sync_latency_cycles"
 max = 19
+
+# Outline: the bounding box of the L that holds eight tiles at 58%
+# utilization, 8 um column channels, a 10 um spine and the top region under
+# the notch, at 2.5:1.
+[[goal]]
+figure = "die_area_um2"
+max = 104000

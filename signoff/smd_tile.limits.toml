@@ -20,3 +20,8 @@ uncertainty_ns = [0.008, 0.025]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline: the tile's outline at 58% utilization of its placed cells.
+[[goal]]
+figure = "die_area_um2"
+max = 6350
