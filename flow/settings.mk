@@ -3,7 +3,13 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 KIT_LEF_DIR := $(PLATFORM_DIR)/lef
 
+# threads
+# Every stage runs on a fixed number of threads, because the placer and
+# the router give other results on another count. Detailed routing alone
+# runs on more.
 THREADS := 4
+TILE_ROUTE_THREADS := 8
+TOP_ROUTE_THREADS := 12
 YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS)
 

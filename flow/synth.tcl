@@ -44,6 +44,15 @@ opt -purge
 splitnets
 yosys rename -wire t:$*DFF*
 
+# synchronous resets
+# Enables become multiplexers behind the reset, and each reset or set then
+# drives a kit gate in front of its flop's D input (flow/reset_map.v), so
+# that the reset term stays the last gate before D.
+dfflegalize -cell {$_DFF_P_} x -cell {$_SDFF_PN0_} x -cell {$_SDFF_PP0_} x \
+    -cell {$_SDFF_PN1_} x -cell {$_SDFF_PP1_} x
+techmap -map $::env(RESET_MAP)
+opt_clean
+
 # flops
 dfflibmap -liberty $::env(FLOP_LIB) {*}$dont_use
 opt

@@ -17,7 +17,7 @@ tile-place: $(TILE)/placed.odb
 
 # synthesis
 $(TILE)/synth.hash: FORCE
-	$(call stamp,$(TILE_RTL) flow/synth.tcl flow/abc.script,\
+	$(call stamp,$(TILE_RTL) flow/synth.tcl flow/reset_map.v flow/abc.script,\
 	  $(TEMPLATE_LEN) $(SLOW_LIBS) $(FLOP_LIB) $(DONT_USE) $(SLVT_LIMIT_PCT))
 
 $(TILE)/synth.v: $(TILE)/synth.hash | $(SLOW_LIBS)
@@ -25,7 +25,7 @@ $(TILE)/synth.v: $(TILE)/synth.hash | $(SLOW_LIBS)
 	@DESIGN=smd_tile RTL_FILES='$(TILE_RTL)' PARAMETERS='TEMPLATE_LEN=$(TEMPLATE_LEN)' \
 	  SLOW_LIBS='$(SLOW_LIBS)' FLOP_LIB=$(FLOP_LIB) DONT_USE='$(DONT_USE)' \
 	  TIE_HIGH='$(TIE_HIGH)' TIE_LOW='$(TIE_LOW)' SYNTH_BUFFER='$(SYNTH_BUFFER)' \
-	  ABC_SCRIPT=flow/abc.script \
+	  ABC_SCRIPT=flow/abc.script RESET_MAP=flow/reset_map.v \
 	  SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) OUT_DIR=$(TILE) NETLIST=$@ \
 	  $(YOSYS) -q -l $(TILE)/synth.log -c flow/synth.tcl
 
@@ -107,9 +107,7 @@ $(TILE)/cts.odb: $(TILE)/cts.hash | $(SLOW_LIBS) $(FAST_LIBS)
 
 # routing
 # The platform's own adjustment of a quarter of every layer's tracks.
-# Detailed routing alone runs on eight threads.
 ROUTE_ADJUSTMENT := 0.25
-ROUTE_THREADS := 8
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(TILE)/route.hash: $(TILE)/cts.odb FORCE
@@ -119,7 +117,7 @@ $(TILE)/route.hash: $(TILE)/cts.odb FORCE
 
 $(TILE)/routed.odb: $(TILE)/route.hash | $(SLOW_LIBS) $(FAST_LIBS)
 	@echo openroad $@
-	@$(TILE_ENV) $(TILE_CORNERS_ENV) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_THREADS=$(ROUTE_THREADS) \
+	@$(TILE_ENV) $(TILE_CORNERS_ENV) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_THREADS=$(TILE_ROUTE_THREADS) \
 	  RCX_RULES=$(RCX_RULES) \
 	  $(OPENROAD) -exit -log $(TILE)/route.log flow/tile/route.tcl
 

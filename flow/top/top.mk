@@ -37,7 +37,7 @@ top-place: $(TOP)/placed.odb $(TOP)/place_shift.ok
 
 # synthesis
 $(TOP)/synth.hash: $(TILE_SLOW_LIB) FORCE
-	$(call stamp,$(TOP_RTL) $(TILE_SLOW_LIB) flow/top/synth.tcl flow/synth.tcl flow/abc.script,\
+	$(call stamp,$(TOP_RTL) $(TILE_SLOW_LIB) flow/top/synth.tcl flow/synth.tcl flow/reset_map.v flow/abc.script,\
 	  $(TEMPLATE_LEN) $(TOP_PERIOD_PS) $(SLOW_LIBS) $(SRAM_LIB) $(FLOP_LIB) $(DONT_USE) $(SLVT_LIMIT_PCT))
 
 $(TOP)/synth.v: $(TOP)/synth.hash | $(SLOW_LIBS)
@@ -45,7 +45,7 @@ $(TOP)/synth.v: $(TOP)/synth.hash | $(SLOW_LIBS)
 	  TILE_LIB=$(TILE_SLOW_LIB) SRAM_LIB=$(SRAM_LIB) \
 	  SLOW_LIBS='$(SLOW_LIBS)' FLOP_LIB=$(FLOP_LIB) DONT_USE='$(DONT_USE)' \
 	  TIE_HIGH='$(TIE_HIGH)' TIE_LOW='$(TIE_LOW)' SYNTH_BUFFER='$(SYNTH_BUFFER)' \
-	  ABC_SCRIPT=flow/abc.script CLOCK_PERIOD_PS=$(TOP_PERIOD_PS) \
+	  ABC_SCRIPT=flow/abc.script RESET_MAP=flow/reset_map.v CLOCK_PERIOD_PS=$(TOP_PERIOD_PS) \
 	  SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) OUT_DIR=$(TOP) NETLIST=$@ \
 	  $(YOSYS) -q -l $(TOP)/synth.log -c flow/top/synth.tcl
 
@@ -147,11 +147,10 @@ $(TOP)/cts.odb: $(TOP)/cts.hash | $(SLOW_LIBS) $(FAST_LIBS) $(TOP)/scan_shift.ok
 	  $(OPENROAD) -exit -log $(TOP)/cts.log flow/top/cts.tcl
 
 # routing
-# Detailed routing alone runs on more threads. Hold is repaired at global
-# route with 30 ps of margin, because the extracted layout read 30 ps worse
-# at SS and 10 ps at FF than the global route's estimate, and an ECO round
-# costs a full pass of the detailed router.
-TOP_ROUTE_THREADS := 12
+# Hold is repaired at global route with 30 ps of margin, because the
+# extracted layout read 30 ps worse at SS and 10 ps at FF than the global
+# route's estimate, and an ECO round costs a full pass of the detailed
+# router.
 TOP_ROUTE_SETUP_MARGIN := 10
 TOP_ROUTE_HOLD_MARGIN := 30
 TOP_ROUTE_ENV := ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) RCX_RULES=$(RCX_RULES) ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
