@@ -34,7 +34,7 @@ puts "slice registers held: [expr {[llength $slots] / 2}]"
 
 # clock tree
 # The tree starts at the clock pin on the channel edge and passes through
-# the six clock gates, each of which gets its own subtree of BUFx12f-class
+# the five clock gates, each of which gets its own subtree of BUFx12f-class
 # buffers below it.
 set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
 unset_dont_use [get_lib_cells $::env(HOLD_BUFFERS)]
