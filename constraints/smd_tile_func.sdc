@@ -27,6 +27,20 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 630 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 630 [all_outputs]
+
+# Every functional input comes from a top register on the far side of the
+# spine channel: at least 20 ps of clock-to-output at FF and two or more
+# channel repeaters, less the lead of the top's registers over the tile's
+# mean arrival. In run top-10 the earliest input at FF changed 129 ps after
+# the tile's mean (smp_data from the feeder). The minimum budget of 60 ps
+# keeps half of that and leaves the rest to the top's layout, with flat hold
+# at FF as the proof. A zero minimum had put hold cells behind the pins
+# that cost the long configuration inputs their setup margin in flat timing.
+set_input_delay {*}$outside -min 60 [get_ports {rst_n cfg_* smp_* ctl_*}]
+
+# scan_in links to the top's chain beside the tile, and the outputs feed
+# top registers that the top's own hold repair closes, so both keep a
+# minimum of zero.
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -23,10 +23,15 @@ reason = "scan flops are swapped in at placement and the chains are stitched in 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.63]
+input_ns = [0.06, 0.63]
 output_ns = [0.0, 0.63]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.63]
 
 [[timing.port]]
 name = "*"
