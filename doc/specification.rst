@@ -21,6 +21,11 @@ It may lie between 24 and 40. It is 40 in this release, the value that
 brings the placed tile nearest its planned 26,000 cells. Throughput does not
 depend on it.
 
+Size against the plan is judged by the placed cell count of each level. The
+sign-off's cell ceiling of each level is twice its planned size (52,000 for
+the tile and 34,000 for the top's own cells), so that synthesis settings
+alone cannot fail the size bar.
+
 Levels and clocks
 -----------------
 
@@ -529,7 +534,8 @@ that is 62.80 x 93.15 um, and with a margin of two rows the tile was
 63.88 x 94.23 um. Scan, port buffers, the tree and hold repair then added
 more than the plan's share, so the core was widened to 65.50 x 93.15 um and
 the tile is 66.58 x 94.23 um, with the same rows. It places at 57% and ends
-at 59% after routing.
+at 59% after routing. The tile's outline must stay within 6,350 um2, the
+outline that 58% utilization of its placed cells gives.
 
 The eight tiles stand as four columns and two rows in the west 60% of the die.
 The 10 um spine channel runs west to east between the rows, and the channels
@@ -540,7 +546,9 @@ and tile 2c+1 in the upper row. The array is about 4 x 66.6 + 3 x 8.2 = 291 um
 wide and 2 x 94.2 + 10 = 198 um high.
 
 The die is an L in a bounding box of 506.7 x 202.8 um (2.5:1), set by the tile
-array and its margins. Its northeast notch of 202.6 x 101.5 um (40% of the
+array and its margins. The bounding box must stay within 104,000 um2, which is
+what eight tiles at 58% utilization, the channels, the spine and the top
+region under the notch need at 2.5:1. Its northeast notch of 202.6 x 101.5 um (40% of the
 width and half the height) holds the servo
 demodulator, and its edges carry no pins. The top region is the rectangle
 under the notch, about 205 x 99 um. The spine channel opens into its northwest
