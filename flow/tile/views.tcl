@@ -40,4 +40,15 @@ report_clock_latency >> $latency
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/smd_tile.lef
+
+    # The upper row of tiles is placed mirrored about the x axis.
+    set file [open $::env(OUT_DIR)/smd_tile.lef]
+    set abstract [read $file]
+    close $file
+    if {![regsub -line {^(\s*)SIZE .*$} $abstract "&\n\\1SYMMETRY X ;" abstract]} {
+        error "no SIZE in the abstract"
+    }
+    set file [open $::env(OUT_DIR)/smd_tile.lef w]
+    puts -nonewline $file $abstract
+    close $file
 }

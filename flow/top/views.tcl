@@ -36,6 +36,40 @@ report_clock_latency -include_internal_latency
 
 if {$::env(CORNER) eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/hailar_smd.lef
+
+    # The abstract's obstructions cover the bounding box. They are cut back
+    # to the L, so that the notch stays free for the servo demodulator. The
+    # engine may be placed in any mirror image of its outline.
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set box [$block getDieArea]
+    set points [[$block getDieAreaPolygon] getPoints]
+    set inner {}
+    for {set index 0} {$index < [$points size]} {incr index} {
+        set point [$points get $index]
+        if {[$point x] > [$box xMin] && [$point x] < [$box xMax] && [$point y] > [$box yMin] && [$point y] < [$box yMax]} {
+            set inner [list [$point x] [$point y]]
+        }
+    }
+    if {$inner eq ""} {
+        error "the die has no notch"
+    }
+    lassign [lmap value [list [$box xMax] [$box yMax] {*}$inner] {
+        string trimright [string trimright [format %.3f [expr {double($value) / $units}]] 0] .
+    }] width height notch_x notch_y
+    set file [open $::env(OUT_DIR)/hailar_smd.lef]
+    set abstract [read $file]
+    close $file
+    set full "RECT  0 0 $width $height ;"
+    set count [regsub -all -line "^(\\s*)[string map {. \\.} $full]\$" $abstract \
+        "\\1RECT  0 0 $width $notch_y ;\n\\1RECT  0 $notch_y $notch_x $height ;" abstract]
+    if {!$count} {
+        error "no obstruction over the bounding box $full in the abstract"
+    }
+    regsub -line {^(\s*)SIZE .*$} $abstract "&\n\\1SYMMETRY X Y ;" abstract
+    set file [open $::env(OUT_DIR)/hailar_smd.lef w]
+    puts -nonewline $file $abstract
+    close $file
     write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $::env(OUT_DIR)/final.v
     foreach command $drivers {
         eval $command
