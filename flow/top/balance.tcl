@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/top/corners.tcl
+source flow/top/leaves.tcl
 
 read_db $::env(OUT_DIR)/cts.odb
 set block [ord::get_db_block]
@@ -94,125 +95,30 @@ proc balance_trunk {block master_name} {
     puts "trunk balance at global route: $count delay buffers"
 }
 
-# port registers
-# Sign-off holds the registers on the data ports to within 5% of the period
-# of their mean arrival. Routed, the west edge's input registers came out
-# 47 ps after that mean at SS and 49 ps at FF, at the end of a long clock
-# wire, and the delay line's output registers up to 42 ps before it (run
-# top-08), where the estimate had shown 16 and 23 ps. With the global
-# route's parasitics, every leaf whose port registers lie below their mean
-# gets one delay buffer in front of its registers, a round at a time, until
-# the latest port register is within the window of the mean at both
-# corners.
-proc port_clock_pins {} {
-    set pins {}
-    foreach port [get_ports *] {
-        set name [get_full_name $port]
-        set direction [get_property $port direction]
-        if {$name in {core_clk pclk core_rst_n presetn scan_en} || [string match scan_* $name]} continue
-        if {$direction ni {input output}} continue
-        if {$direction eq "input"} {
-            set paths [find_timing_paths -from $port -path_delay max -group_path_count 10000 -endpoint_path_count 1]
-            set side endpoint
-        } else {
-            set paths [find_timing_paths -to $port -path_delay max -group_path_count 10000 -endpoint_path_count 10000]
-            set side startpoint
-        }
-        foreach path $paths {
-            if {[catch {get_cells -of_objects [get_property $path $side]} cell]} continue
-            foreach pin [get_pins -of_objects $cell] {
-                if {[get_property $pin lib_pin_name] eq "CLK"} {
-                    dict set pins [get_full_name $pin] 1
-                }
-            }
-        }
-    }
-    return [dict keys $pins]
-}
-
-# port register arrivals by leaf net, and the mean and latest at each corner
-proc port_arrivals {names} {
-    estimate_parasitics -global_routing
-    set arrivals {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-        if {[get_full_name $pin] in $names} {
-            dict set arrivals [[[sta::sta_to_db_pin $pin] getNet] getName] [get_full_name $pin] $corners
-        }
-    }
-    set figures {}
-    foreach corner {slow fast} {
-        set values {}
-        dict for {leaf pins} $arrivals {
-            dict for {pin corners} $pins {
-                lappend values [dict get $corners $corner]
-            }
-        }
-        set mean [balance_mean $values]
-        dict set figures $corner [list $mean [expr {[tcl::mathfunc::max {*}$values] - $mean}] \
-            [expr {$mean - [tcl::mathfunc::min {*}$values]}]]
-    }
-    return [list $arrivals $figures]
-}
-
-proc balance_ports {block master_name window} {
-    set master [[ord::get_db] findMaster $master_name]
-    set names [port_clock_pins]
-    set count 0
+# port leaves at global route
+# Routed globally, the port leaves move against the mean of all the top's
+# registers, which the sign-off's port check takes as its reference (the
+# west edge's input registers came out 47 ps late in run top-08, where the
+# estimate had shown 16). With the global route's parasitics, the clock
+# stage's port leaf balance is repeated until every port leaf lies within
+# its window of that mean at both corners.
+proc balance_port_leaves {window} {
+    set arrivals [register_arrivals]
+    set names [lmap name [port_clock_pins] {
+        if {![dict exists $arrivals $name]} continue
+        set name
+    }]
     for {set round 0} {$round < 6} {incr round} {
-        lassign [port_arrivals $names] arrivals figures
-        set late 0
-        set text {}
-        foreach corner {slow fast} {
-            lassign [dict get $figures $corner] mean after before
-            set late [expr {max($late, $after)}]
-            lappend text [format "%s mean %.1f ps, +%.1f/-%.1f ps" $corner [expr {$mean * 1e12}] \
-                [expr {$after * 1e12}] [expr {$before * 1e12}]]
-        }
-        puts "port balance $round: [llength $names] registers, [join $text {, }]"
-        if {$late <= $window} break
-
-        set mean [lindex [dict get $figures slow] 0]
-        set leaves {}
-        dict for {leaf pins} $arrivals {
-            set values {}
-            dict for {pin corners} $pins {
-                lappend values [dict get $corners slow]
-            }
-            if {[balance_mean $values] < $mean} {
-                lappend leaves $leaf
-            }
-        }
-        if {![llength $leaves]} break
-
+        estimate_parasitics -global_routing
+        set offsets [port_leaf_offsets $names]
+        set steps [port_leaf_steps $offsets $window]
+        puts "port leaf balance at global route $round: [dict size $offsets] leaves, [port_leaf_spread $offsets], [llength $steps] steps"
+        if {![llength $steps]} break
         global_route -start_incremental
-        foreach leaf $leaves {
-            set net [$block findNet $leaf]
-            set registers {}
-            set location ""
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set location [[$iterm getInst] getLocation]
-                } elseif {[[[$iterm getInst] getMaster] isSequential]} {
-                    lappend registers $iterm
-                }
-            }
-            set name "clock_port_delay_$count"
-            incr count
-            set inst [odb::dbInst_create $block $master $name]
-            $inst setLocation {*}$location
-            $inst setPlacementStatus PLACED
-            set output [odb::dbNet_create $block "${name}_y"]
-            foreach iterm $registers {
-                $iterm disconnect
-                $iterm connect $output
-            }
-            [$inst findITerm A] connect $net
-            [$inst findITerm Y] connect $output
-        }
+        apply_port_leaf_steps $steps
         detailed_placement
         global_route -end_incremental
     }
-    puts "port balance at global route: $count delay buffers"
 }
 
 set min_layer $::env(MIN_ROUTING_LAYER)
@@ -223,5 +129,8 @@ global_route
 estimate_parasitics -global_routing
 report_corners "global route"
 balance_trunk $block $::env(CLOCK_DELAY_BUFFER)
-balance_ports $block $::env(CLOCK_DELAY_BUFFER) 25e-12
+balance_port_leaves 15e-12
+estimate_parasitics -global_routing
+lassign [clock_slew] slew pin
+puts [format "clock slew at global route: %.1f ps at %s" $slew $pin]
 write_db $::env(OUT_DIR)/balanced.odb

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/top/corners.tcl
+source flow/top/leaves.tcl
 
 read_db $::env(OUT_DIR)/scan.odb
 set block [ord::get_db_block]
@@ -40,13 +41,36 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(CLOCK_ROOT_BUFFER) -buf_list $::env(CLOCK_BUFFERS) \
     -sink_clustering_enable -repair_clock_nets
 
+# port leaves and long leaves
+# Port registers are held to 5% of the period of the mean arrival of all the
+# top's registers. Run top-10 had u_feeder.word_valid_q_reg on a leaf with
+# ten argmax registers, so that no delay could move it alone. Groups of
+# nearby port registers, 16 at most within 20 um, get leaves of their own.
+# Registers more than 25 um from their leaf buffer get a twin of it beside
+# them, because the far end of the winner gate's leaf in run top-10 saw
+# 79 ps of clock slew at TT.
+set_propagated_clock [all_clocks]
+set micron [$block getDbUnitsPerMicron]
+set arrivals [register_arrivals]
+set port_names [lmap name [port_clock_pins] {
+    if {![dict exists $arrivals $name]} continue
+    set name
+}]
+puts "port leaves: [separate_port_leaves $port_names [expr {10 * $micron}] 16] for [llength $port_names] port registers"
+puts "long leaves: [split_long_leaves [expr {25 * $micron}] 16] twins"
+set port_leaves {}
+foreach name $port_names {
+    dict set port_leaves [[[db_iterm $name] getNet] getName] 1
+}
+
 # leaf balance
 # The tree builder spreads the top's registers over more than 100 ps, since
 # the tree is centred on the top region and the spine flops hang on short
 # branches. Each round adds one delay buffer to every leaf still short of
 # the 95th percentile of leaf means at the slow corner, then legalizes and
 # measures again. Larger steps overshot, because the legalizer spreads the
-# chains in the full spine rows.
+# chains in the full spine rows. The port leaves are left to a balance of
+# their own against the mean.
 set_propagated_clock [all_clocks]
 set db [ord::get_db]
 set delay_master [$db findMaster $::env(CLOCK_DELAY_BUFFER)]
@@ -140,7 +164,7 @@ for {set round 0} {$round < 12} {incr round} {
         [expr {[lindex $sorted 0] * 1e12}] [expr {[lindex $sorted end] * 1e12}] [expr {$target * 1e12}]]
     set added 0
     dict for {name value} $means {
-        if {$target - $value >= 12e-12} {
+        if {$target - $value >= 12e-12 && ![dict exists $port_leaves $name]} {
             incr added [delay_leaf $name]
         }
     }
@@ -368,9 +392,24 @@ for {set round 0} {$round < 40} {incr round} {
     set bus_heads [list [delay_pins $bus_net $bus_heads]]
 }
 
+# port leaf balance
+# The port leaves are brought within 15 ps of the mean of all the top's
+# registers at both corners.
+for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set offsets [port_leaf_offsets $port_names]
+    set steps [port_leaf_steps $offsets 15e-12]
+    puts "port leaf balance $round: [dict size $offsets] leaves, [port_leaf_spread $offsets], [llength $steps] steps"
+    if {![llength $steps]} break
+    apply_port_leaf_steps $steps
+    detailed_placement
+}
+
 set means [dict values [leaf_means]]
 puts [format "leaf means after the trunk: %.1f to %.1f ps" [expr {[tcl::mathfunc::min {*}$means] * 1e12}] \
     [expr {[tcl::mathfunc::max {*}$means] * 1e12}]]
+lassign [clock_slew] slew pin
+puts [format "clock slew: %.1f ps at %s" $slew $pin]
 global_connect
 
 # constraints after the tree

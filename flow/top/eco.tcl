@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/top/corners.tcl
+source flow/top/leaves.tcl
 
 read_db $::env(OUT_DIR)/routed.odb
 set block [ord::get_db_block]
@@ -15,12 +16,12 @@ set before [report_corners "before eco"]
 # clock trim
 # The balance stages judge the tile trunk and the port leaves with the
 # global route's parasitics. Routed, the tiles' registers came out 68 ps
-# after the top's mean at SS, and four port leaves 47 ps after the port
-# registers' mean (run top-09). With the extracted parasitics, delay
-# buffers of those stages come out again: from the trunk while the flat
-# spread of register arrivals exceeds its window and the tiles are the late
-# side, and from each port leaf that lies more than its window after the
-# port registers' mean.
+# after the top's mean at SS, and four port leaves 47 ps late (run top-09).
+# With the extracted parasitics, delay buffers of those stages come out
+# again from the trunk while the flat spread of register arrivals exceeds
+# its window and the tiles are the late side, and each port leaf outside
+# its window of the mean of all the top's registers takes one step of the
+# port leaf balance.
 proc arrival {pin corner} {
     set vertex [lindex [[get_pins $pin] vertices] 0]
     return [dict get [::clock_arrival::at_vertex $vertex rise 1] core_clk $corner]
@@ -76,94 +77,22 @@ proc trunk_plan {window} {
     return $plan
 }
 
-proc port_plan {names window} {
-    set leaves {}
-    set values {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-        set name [get_full_name $pin]
-        if {$name in $names} {
-            set time [dict get $corners slow]
-            dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $time
-            lappend values $time
-        }
-    }
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set plan {}
-    dict for {leaf times} $leaves {
-        set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
-        if {$late <= $window} continue
-        set net [$::block findNet $leaf]
-        set load ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                set load $iterm
-            }
-        }
-        set removed 0.0
-        foreach link [delay_chain $load clock_port_delay_*] {
-            lassign $link inst delay
-            if {$late - $removed - $delay < -$window / 2} break
-            lappend plan $inst
-            set removed [expr {$removed + $delay}]
-            if {$late - $removed <= $window / 2} break
-        }
-        puts [format "trim: port leaf %s %.1f ps after the mean, %.1f ps out" $leaf [expr {$late * 1e12}] [expr {$removed * 1e12}]]
-    }
-    return $plan
-}
+set trims [trunk_plan 90e-12]
+set arrivals [register_arrivals]
+set port_names [lmap name [port_clock_pins] {
+    if {![dict exists $arrivals $name]} continue
+    set name
+}]
+set port_offsets [port_leaf_offsets $port_names]
+set port_steps [port_leaf_steps $port_offsets 20e-12]
+puts "trim: port leaves [port_leaf_spread $port_offsets], [llength $port_steps] steps"
 
-# A removed buffer's loads move to its input net, whose wires go.
-proc remove_buffer {inst} {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    if {[$input getWire] ne "NULL"} {
-        odb::dbWire_destroy [$input getWire]
-    }
-    return [$input getName]
-}
-
-# the port registers, as the balance stage finds them
-proc port_clock_pins {} {
-    set pins {}
-    foreach port [get_ports *] {
-        set name [get_full_name $port]
-        set direction [get_property $port direction]
-        if {$name in {core_clk pclk core_rst_n presetn scan_en} || [string match scan_* $name]} continue
-        if {$direction ni {input output}} continue
-        if {$direction eq "input"} {
-            set paths [find_timing_paths -from $port -path_delay max -group_path_count 10000 -endpoint_path_count 1]
-            set side endpoint
-        } else {
-            set paths [find_timing_paths -to $port -path_delay max -group_path_count 10000 -endpoint_path_count 10000]
-            set side startpoint
-        }
-        foreach path $paths {
-            if {[catch {get_cells -of_objects [get_property $path $side]} cell]} continue
-            foreach pin [get_pins -of_objects $cell] {
-                if {[get_property $pin lib_pin_name] eq "CLK"} {
-                    dict set pins [get_full_name $pin] 1
-                }
-            }
-        }
-    }
-    return [dict keys $pins]
-}
-
-set trims [concat [trunk_plan 90e-12] [port_plan [port_clock_pins] 25e-12]]
 
 # The round runs only where the extracted layout misses setup, hold or a
 # slew limit at either corner. Otherwise the routed database passes on
 # unchanged.
 set slew_misses [sta::max_slew_violation_count]
-set missed [expr {$slew_misses > 0 || [llength $trims] > 0}]
+set missed [expr {$slew_misses > 0 || [llength $trims] > 0 || [llength $port_steps] > 0}]
 puts "eco: $slew_misses slew misses"
 foreach corner {slow fast} {
     foreach side {max min} {
@@ -195,11 +124,17 @@ if {$missed} {
     # around cells held by dont_touch (RSZ-3006), so a cell that it resizes
     # gets its old master back.
     global_route -start_incremental
-    set trimmed {}
     foreach inst $trims {
-        lappend trimmed [remove_buffer $inst]
+        remove_buffer $inst
     }
-    puts "eco: [llength $trimmed] clock delay buffers out"
+    apply_port_leaf_steps $port_steps
+    set clock_resized {}
+    foreach step $port_steps {
+        if {[lindex $step 0] eq "upsize"} {
+            dict set clock_resized [[lindex $step 1] getName] 1
+        }
+    }
+    puts "eco: [llength $trims] trunk delay buffers out, [llength $port_steps] port leaf steps"
     repair_design
     if {[catch {repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
         -max_buffer_percent 5 -skip_pin_swap} message]} {
@@ -208,7 +143,7 @@ if {$missed} {
     set restored 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $cells $name]} continue
+        if {![dict exists $cells $name] || [dict exists $clock_resized $name]} continue
         set master [lindex [dict get $cells $name] 0]
         if {$master ne [[$inst getMaster] getName]} {
             $inst swapMaster [[ord::get_db] findMaster $master]

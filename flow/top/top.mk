@@ -137,7 +137,7 @@ TOP_CORNERS_TEXT := $(TOP_FAST_LIBS) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_
 top-cts: $(TOP)/cts.odb
 
 $(TOP)/cts.hash: $(TOP)/scan.odb FORCE
-	$(call stamp,$(TOP)/scan.odb $(TILE_SLOW_LIB) $(TILE_FAST_LIB) flow/common.tcl flow/top/corners.tcl flow/top/cts.tcl $(TOP_SDC),\
+	$(call stamp,$(TOP)/scan.odb $(TILE_SLOW_LIB) $(TILE_FAST_LIB) flow/common.tcl flow/top/corners.tcl flow/top/leaves.tcl flow/top/cts.tcl $(TOP_SDC),\
 	  $(TOP_CORNERS_TEXT) $(TOP_CLOCK_ROOT_BUFFER) $(TOP_CLOCK_BUFFERS) $(TOP_CLOCK_DELAY_BUFFER))
 
 $(TOP)/cts.odb: $(TOP)/cts.hash | $(SLOW_LIBS) $(FAST_LIBS) $(TOP)/scan_shift.ok
@@ -154,14 +154,15 @@ $(TOP)/cts.odb: $(TOP)/cts.hash | $(SLOW_LIBS) $(FAST_LIBS) $(TOP)/scan_shift.ok
 TOP_ROUTE_SETUP_MARGIN := 10
 TOP_ROUTE_HOLD_MARGIN := 30
 TOP_ROUTE_ENV := ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) RCX_RULES=$(RCX_RULES) ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
-  CLOCK_DELAY_BUFFER=$(TOP_CLOCK_DELAY_BUFFER) \
+  CLOCK_DELAY_BUFFER=$(TOP_CLOCK_DELAY_BUFFER) CLOCK_BUFFERS='$(TOP_CLOCK_BUFFERS)' \
   SETUP_MARGIN=$(TOP_ROUTE_SETUP_MARGIN) HOLD_MARGIN=$(TOP_ROUTE_HOLD_MARGIN)
 top-route: $(TOP)/routed.odb
 
 $(TOP)/route.hash: $(TOP)/cts.odb FORCE
-	$(call stamp,$(TOP)/cts.odb $(TILE_SLOW_LIB) $(TILE_FAST_LIB) flow/common.tcl flow/top/corners.tcl flow/top/balance.tcl \
+	$(call stamp,$(TOP)/cts.odb $(TILE_SLOW_LIB) $(TILE_FAST_LIB) flow/common.tcl flow/top/corners.tcl flow/top/leaves.tcl flow/top/balance.tcl \
 	  flow/top/route.tcl $(TOP_SDC) $(RCX_RULES),\
-	  $(TOP_CORNERS_TEXT) $(ROUTE_ADJUSTMENT) $(TOP_ROUTE_SETUP_MARGIN) $(TOP_ROUTE_HOLD_MARGIN) $(TOP_CLOCK_DELAY_BUFFER))
+	  $(TOP_CORNERS_TEXT) $(ROUTE_ADJUSTMENT) $(TOP_ROUTE_SETUP_MARGIN) $(TOP_ROUTE_HOLD_MARGIN) $(TOP_CLOCK_DELAY_BUFFER) \
+	  $(TOP_CLOCK_BUFFERS))
 
 $(TOP)/routed.odb $(TOP)/routed.spef &: $(TOP)/route.hash | $(SLOW_LIBS) $(FAST_LIBS)
 	$(TOP_ENV) $(TOP_CORNERS_ENV) $(TOP_ROUTE_ENV) \
@@ -176,8 +177,9 @@ $(TOP)/routed.odb $(TOP)/routed.spef &: $(TOP)/route.hash | $(SLOW_LIBS) $(FAST_
 top-eco: $(TOP)/eco.odb
 
 $(TOP)/eco.hash: $(TOP)/routed.odb FORCE
-	$(call stamp,$(TOP)/routed.odb $(TOP)/routed.spef flow/common.tcl flow/top/corners.tcl flow/top/eco.tcl $(TOP_SDC),\
-	  $(TOP_CORNERS_TEXT) $(ROUTE_ADJUSTMENT) $(TOP_ROUTE_SETUP_MARGIN) $(TOP_HOLD_MARGIN))
+	$(call stamp,$(TOP)/routed.odb $(TOP)/routed.spef flow/common.tcl flow/top/corners.tcl flow/top/leaves.tcl flow/top/eco.tcl $(TOP_SDC),\
+	  $(TOP_CORNERS_TEXT) $(ROUTE_ADJUSTMENT) $(TOP_ROUTE_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_CLOCK_DELAY_BUFFER) \
+	  $(TOP_CLOCK_BUFFERS))
 
 $(TOP)/eco.odb: $(TOP)/eco.hash | $(SLOW_LIBS) $(FAST_LIBS)
 	$(TOP_ENV) $(TOP_CORNERS_ENV) $(TOP_ROUTE_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
