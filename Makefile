@@ -8,17 +8,20 @@ $(shell test -e build || mkdir build)
 include flow/settings.mk
 include flow/tile/tile.mk
 -include flow/top/top.mk
+include flow/handoff.mk
 include checks/checks.mk
 
 # tests
 # The sign-off's function checks at both levels, the early constraint checks
-# on each level's placed database, and the floorplan and scan checks. The
-# three parts are independent and run side by side.
+# on each level's placed database, the floorplan and scan checks, and the
+# clock-gate checks of both benches. The first three parts are independent
+# and run side by side.
 SIGNOFF_JOBS := 8
 .PHONY: test test-tile test-top test-early
 test:
 	$(MAKE) -j3 --output-sync=target test-tile test-top test-early
 	$(MAKE) tile-check top-check TOP=$(TOP_EARLY) TILE_VIEW_DIR=$(TILE_EARLY)
+	$(MAKE) gating
 
 test-tile:
 	signoff run signoff/smd_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/smd_tile.function
@@ -63,9 +66,8 @@ $(TILE_EARLY)/smd_tile.lef: $(TILE_EARLY)/smd_tile_SS.lib
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) tile-handoff || status=1; \
+	$(MAKE) handoff || status=1; \
 	signoff run signoff/smd_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) top-handoff || status=1; \
 	signoff run signoff/hailar_smd.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status

@@ -35,12 +35,12 @@ define part
 endef
 
 .PHONY: checks checks-prepare cell-models flat-sessions flat-timing flat-skew floorplan-checks \
-  slvt-share scan-chains scan-shift four-state checks-selftest
+  slvt-share scan-chains scan-shift four-state gating checks-selftest
 
 # all checks
 # Every group runs even after another has failed, and the umbrella fails at
 # the end if any did.
-CHECK_GROUPS := floorplan-checks slvt-share scan-chains four-state scan-shift "flat-timing flat-skew"
+CHECK_GROUPS := floorplan-checks slvt-share scan-chains four-state gating scan-shift "flat-timing flat-skew"
 checks:
 	@status=0; \
 	for group in $(CHECK_GROUPS); do \
@@ -105,6 +105,18 @@ four-state: cell-models
 	@rm -f $(CHECKS_PARTS)/four_state_*.txt
 	$(foreach run,$(FOUR_STATE_RUNS),$(call part,four_state_$(run),checks/run_bench.sh four_state_$(run) $(CHECKS_WORK) $(four_state_$(run))))
 	@checks/collect.sh $(CHECKS)/four_state.txt $(foreach run,$(FOUR_STATE_RUNS),$(CHECKS_PARTS)/four_state_$(run).txt)
+
+# clock gates
+# Every run of both benches is repeated on the RTL with a checker bound to
+# each clock gate, which fails where a gate's enable is high in a cycle in
+# which its block has nothing to do, and prints the share of gated cycles.
+# The sign-off's benches may not look inside the design, so the gates are
+# checked here.
+gating: cell-models
+	@rm -f $(CHECKS_PARTS)/gating_*.txt
+	$(call part,gating_tile,THREADS=$(THREADS) tb/gating/run.sh tile $(CHECKS_WORK) $(CELL_MODELS))
+	$(call part,gating_top,THREADS=$(THREADS) tb/gating/run.sh top $(CHECKS_WORK) $(CELL_MODELS))
+	@checks/collect.sh $(CHECKS)/gating.txt $(CHECKS_PARTS)/gating_tile.txt $(CHECKS_PARTS)/gating_top.txt
 
 # shift simulation
 # Both levels shift through their final netlists, the top with every tile

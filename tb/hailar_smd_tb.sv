@@ -18,6 +18,7 @@ module hailar_smd_tb;
 
   // settling allowances
   localparam int RESET_SETTLE = 6;
+  localparam int SHORT_RESET_CYCLES = 2;
   localparam int APB_RESET_SETTLE = 4;
   localparam int BRIDGE_SETTLE = 20;
   localparam int APB_TIMEOUT = 100;
@@ -1258,6 +1259,23 @@ module hailar_smd_tb;
     wait_until_cycle(stream_t0 + stream_len);
     stream_on = 1'b0;
     wait_delay_running();
+
+    // short reset in the middle of a read, with idle words after it
+    make_synthetic_read(0, 400, 0, 90);
+    fork
+      run_stream(-1, 1'b0);
+      begin
+        wait (stream_on);
+        wait_until_cycle(stream_t0 + 200);
+        @(negedge core_clk);
+        #0.3 core_reset_assert();
+        #(SHORT_RESET_CYCLES * period_ns);
+        core_rst_n = 1'b1;
+      end
+    join
+    wait_pclk(BRIDGE_SETTLE);
+    check_registers("registers after a short core reset in a read");
+    expect_idle_status("STATUS after a short core reset in a read");
 
     // short resets just before a pclk edge
     short_reset_write(2, 0.15, 32'h00007101);
