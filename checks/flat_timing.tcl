@@ -28,6 +28,16 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# The SDC counts the port budgets from the register nearest the mean clock
+# arrival. Here the tiles' registers enter that mean, which the sign-off
+# leaves out because it times the tiles as macros: in run top-10 the mean
+# came 15.5 ps earlier at FF, and so did every input's hold budget. Paths
+# from and to the top's own ports cross no tile and are judged by the
+# sign-off, so they are reported apart and left out of the verdict.
+group_path -name top_ports -from [all_inputs]
+group_path -name top_ports -to [all_outputs]
+set judged [lsearch -all -inline -not -exact [sta::path_group_names] top_ports]
+
 puts $timing_report "corner $corner, [llength $tiles] tiles, [file tail $::env(TOP_NETLIST)] and [file tail $::env(TILE_NETLIST)]"
 
 # parasitics
@@ -50,8 +60,13 @@ set inputs [get_pins -of_objects $tiles -filter "direction == input"]
 set outputs [get_pins -of_objects $tiles -filter "direction == output"]
 foreach check $::env(TIMING_CHECKS) {
     set side [expr {$check eq "setup" ? "max" : "min"}]
-    set wns [worst_slack -$side]
-    set tns [total_negative_slack -$side]
+    # A path search frees the path ends of the one before, so each list is
+    # read before the next search.
+    set ends [find_timing_paths -path_delay $side -path_group $judged -group_path_count 1]
+    set wns [sta::time_sta_ui [tcl::mathfunc::min {*}[lmap end $ends { $end slack }]]]
+    set ends [find_timing_paths -path_delay $side -path_group $judged -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max 0]
+    set tns [sta::time_sta_ui [tcl::mathop::+ 0.0 {*}[lmap end $ends { $end slack }]]]
     verdict $timing_report flat_timing [expr {$wns >= 0}] \
         [format "%s at %s: worst slack %.1f ps, total negative slack %.1f ps" $check $corner $wns $tns]
     close $timing_report
