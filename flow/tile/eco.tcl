@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/router.tcl
 
 # corners
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -229,6 +230,10 @@ foreach net $touched {
     }
 }
 puts "eco: [llength $touched] nets to route again"
+dict for {name pin} [edge_nets $block] {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+    puts "eco: $name is routed again, its wire ends on $pin at a worker edge"
+}
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/eco_congestion.rpt
 detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]

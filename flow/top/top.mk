@@ -177,7 +177,7 @@ $(TOP)/routed.odb $(TOP)/routed.spef &: $(TOP)/route.hash | $(SLOW_LIBS) $(FAST_
 top-eco: $(TOP)/eco.odb
 
 $(TOP)/eco.hash: $(TOP)/routed.odb FORCE
-	$(call stamp,$(TOP)/routed.odb $(TOP)/routed.spef flow/common.tcl flow/top/corners.tcl flow/top/leaves.tcl flow/top/eco.tcl $(TOP_SDC),\
+	$(call stamp,$(TOP)/routed.odb $(TOP)/routed.spef flow/common.tcl flow/top/corners.tcl flow/top/leaves.tcl flow/router.tcl flow/top/eco.tcl $(TOP_SDC),\
 	  $(TOP_CORNERS_TEXT) $(ROUTE_ADJUSTMENT) $(TOP_ROUTE_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_CLOCK_DELAY_BUFFER) \
 	  $(TOP_CLOCK_BUFFERS))
 
