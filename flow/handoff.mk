@@ -30,9 +30,13 @@ define handoff_level
 	tclsh flow/handoff/manifest.tcl $(1) $(HANDOFF)/$(1) '$(3)' $(HANDOFF_COMMIT)
 endef
 
-.PHONY: handoff handoff-views
-handoff: tile-handoff top-handoff
+.PHONY: handoff handoff-tile handoff-top handoff-views
+handoff: handoff-tile handoff-top
+
+handoff-tile: tile-handoff
 	$(call handoff_level,smd_tile,$(TILE),$(TILE_RUN),flow/tile/views.tcl,$(SLOW_LIBS))
+
+handoff-top: top-handoff
 	$(call handoff_level,hailar_smd,$(TOP),$(TOP_RUN),flow/top/views.tcl,$(SLOW_LIBS) $(TILE_SLOW_LIB) $(SRAM_LIB))
 
 # committed copies
@@ -41,7 +45,7 @@ handoff: tile-handoff top-handoff
 # Layout, netlists and parasitics stay in the build, with their sums in
 # the manifests.
 handoff-views:
-	for design in smd_tile hailar_smd; do \
+	for design in $(or $(LEVELS),smd_tile hailar_smd); do \
 	  rm -rf views/$$design && mkdir -p views/$$design && \
 	  cp $(addprefix $(HANDOFF)/$$design/,*.lef *.lib *.sdc manifest.tsv) views/$$design/ || exit 1; \
 	done
