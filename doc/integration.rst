@@ -1,0 +1,696 @@
+Hailar-SMD integration
+======================
+
+The engine ``hailar_smd`` is delivered as one hard block in ASAP7. It holds
+eight placed instances of the tile ``smd_tile``, the top's own logic and two
+SRAM macros, and it needs from the SoC only its pins, two clocks, two resets
+and power at its bump landings on M9. The function behind the pins is given
+in *Hailar-SMD specification* and what is seen at them in *Hailar-SMD
+interface*. This document gives what is needed to place, connect, time and
+test the block.
+
+Figures come from the runs named beside them, on the RTL of commit 3735969.
+The top's are from run top-10 and the tile's from run tile-08, the latest
+complete runs of each level. The engine is not signed off (see Open items).
+
+Outline and orientation
+-----------------------
+
+The block is an L. Its bounding box and notch are those of the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Run
+   * - Bounding box
+     - 506.736 x 202.770 um (2.499:1)
+     - top-10
+   * - Notch at the northeast corner
+     - 202.608 x 101.520 um from (304.128, 101.250) um to the corner, 40.0%
+       of the width and 50.1% of the height
+     - top-10
+   * - Area of the L
+     - 102,751 um2
+     - top-10
+   * - Tiles
+     - eight of 66.582 x 94.230 um in four columns of two, with a spine
+       channel of 9.99 um between the rows and column channels of 8.15 um
+     - tile-08, top-10
+   * - SRAMs
+     - two of 16.72 x 84 um in the region under the notch
+     - top-10
+
+The notch belongs to the servo demodulator. Its two edges carry no pins, and
+the final DEF of run top-10 has no cell, wire or supply strap of the engine
+inside it. The abstract still covers it with obstructions (see Open items).
+
+Each engine may be placed in R0, MY, MX or R180. Rotations by 90 degrees are
+not allowed, because the pins and the supply mesh of the block follow the
+kit's preferred directions (M4 and M8 horizontal, M5 and M9 vertical).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Notch
+     - Samples, ``core_clk``, ``core_rst_n``
+     - Delayed samples, seeds, ``sync_found``
+     - APB and scan
+   * - R0
+     - northeast
+     - west
+     - east
+     - south
+   * - MY
+     - northwest
+     - east
+     - west
+     - south
+   * - MX
+     - southeast
+     - west
+     - east
+     - north
+   * - R180
+     - southwest
+     - east
+     - west
+     - north
+
+The SoC's two engines, one for each actuator, may take different
+orientations. A copy mirrored about its vertical axis (MY) keeps every pin
+at its height, so the order of the pins along the input and output edges and
+the position of ``core_clk`` at the mouth of the spine channel do not
+change. Its inputs, however, now enter on the east edge and its outputs
+leave on the west edge, so that engine's ADC capture block must sit east of
+it and its equalizer and formatter west of it. The order of the south-edge
+pins is reversed, and every bump landing moves from x to 506.736 um - x, so
+that engine needs a mirrored bump map. Placed side by side, an R0 engine on
+the west and an MY engine on the east face each other with their output
+edges, and their notches meet in the middle of the north side.
+
+Pins
+----
+
+The 304 signal pins lie on three edges. The abstract ``hailar_smd.lef``
+gives the rectangle of each, and ``flow/top/floorplan.tcl`` places them,
+each group spread evenly over its stretch of edge in the order below. Pins
+are 0.192 x 0.024 um on M4 and 0.024 x 0.192 um on M5, and each touches the
+die edge. Positions are pin centres in R0, measured from the southwest
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order from the south or the west
+     - Layer
+     - Pins
+     - Span (um)
+     - Pitch (um)
+     - Run
+   * - West
+     - ``core_rst_n``, ``in_valid``, ``in_rgate``, ``in_sample[0]`` to
+       ``[29]``, ``core_clk``, ``in_sample[30]`` to ``[47]``, ``in_agc``,
+       ``in_erasure``
+     - M4
+     - 68
+     - y 96.444 to 106.284, at the mouth of the spine channel, with
+       ``core_clk`` at 101.292
+     - 0.144 to 0.192
+     - top-10
+   * - East
+     - ``dly_sample``, ``dly_agc``, ``dly_erasure``, ``dly_valid``,
+       ``seed_dc_a``, ``seed_dc_b``, ``seed_freq``, ``seed_gain_a``,
+       ``seed_gain_b``, ``seed_phase``, ``seed_valid``, ``seed_win_lane``,
+       ``seed_win_phase``, ``sync_found``
+     - M4
+     - 144
+     - y 2.508 to 98.748, below the notch
+     - 0.672 to 0.720
+     - top-10
+   * - South
+     - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``,
+       ``pwdata``, ``prdata``, ``pready``, ``pslverr``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - M5
+     - 92
+     - x 302.076 to 503.484, under the notch
+     - 2.208 to 2.256
+     - top-10
+   * - M9 landings
+     - ``VDD``, ``VSS`` (see Power)
+     - M9
+     - 22 and 22
+     - over the whole L
+     -
+     - top-10
+
+Buses run from bit 0 upwards.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Relation
+   * - ``core_clk``
+     - 0.909 ns (1.1 GHz), the sample clock divided by four
+     - 10 ns
+     - the divided clock itself enters at the pin
+   * - ``pclk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - asynchronous to ``core_clk`` in function mode, one tester clock with
+       it in shift mode
+
+The engine never sees the sample clock. The ADC capture block packs four
+samples of each reader into one word per ``core_clk`` cycle, lane 0 being
+the earliest (*Hailar-SMD specification*, section Samples and reads), and it
+does not matter to the engine which of the four sample periods starts a
+word.
+
+Every port budget counts from the mean clock arrival at the top's own
+registers, not from the clock pin. The adjacent blocks must therefore be
+clocked by the same ``core_clk`` as the engine, with their registers seeing
+the edge when the engine's registers see it on average. The SoC's tree must
+reach the engine's ``core_clk`` pin earlier than those registers by the mean
+arrival in the table below. Skew between an adjacent block's registers and
+that mean counts against the adjacent block's side of the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk``, mean over the top's registers (ps)
+     - ``core_clk``, port registers, earliest to latest (ps)
+     - ``pclk``, mean (ps)
+     - Run
+   * - SS (0.63 V, 100 C)
+     - 468.2
+     - 475.5 to 517.7
+     - 482.6
+     - top-10
+   * - TT (0.70 V, 25 C)
+     - 361.6
+     - 371.9 to 407.6
+     - 351.8
+     - top-10
+   * - FF (0.77 V, 0 C)
+     - 302.7
+     - 309.1 to 349.6
+     - 275.3
+     - top-10
+
+The means are the sign-off's, each arrival taken midway between its early
+and late value with the 5% derates. The port registers' range was measured
+with OpenSTA on the final netlist and parasitics of the same run, over the
+210 registers on the functional ports. The Liberty views count their setup,
+hold and clock-to-output arcs from the ``core_clk`` pin and include this
+delay. At SS, for example, the west inputs must hold up to 290.1 ps after
+the pin's edge, and ``sync_found`` leaves 647.6 ps after it into 2.9 fF. The
+views also carry the tree's earliest and latest paths on both clock pins,
+but the SoC's tree should be balanced to the means above.
+
+``pclk`` has no phase relation to ``core_clk`` in function mode. The APB
+bridge passes every request and acknowledge through two-flop synchronizers,
+and its crossings are bounded by one ``core_clk`` period. An access
+completes only while ``core_clk`` runs. With ``core_clk`` stopped, the bus
+side holds the access in wait states.
+
+Scan shift runs at 100 MHz with both clock pins driven from one tester
+clock. The shift constraints time the two clocks as one clock at both pins,
+so the analysis assumes that both pins see the tester's edge at the same
+time.
+
+The sign-off times the block with a ``BUFx4_ASAP7_75t_R`` driving every
+input, clocks included, and 4 fF on every output. The Liberty views are
+written without the driver, so the SoC's own driver counts in its analysis.
+``core_clk`` presents 18.3 fF and ``pclk`` 3.5 fF in the SS view.
+
+Resets
+------
+
+``core_rst_n`` and ``presetn`` are asynchronous and active low. Each enters
+a two-flop synchronizer of its own domain, and every flop behind it has a
+synchronous reset or none, so its clock must run while the reset is low. The
+pin-to-first-stage wire is bounded by one period of the domain and has no
+hold check, so either reset may be driven from any domain. What each reset
+does alone is given in *Hailar-SMD specification*, section Resets, and the
+cases where requests meet a reset in *Hailar-SMD interface*, section
+Requests that meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronizer
+     - Alone, it
+     - Ports accept again
+   * - ``core_rst_n``
+     - ``u_sync_core_rst`` on ``core_clk``
+     - returns every register of the core domain, configuration included, to
+       its reset value, stops the delay buffer, ends any read, window, search
+       or seed computation and drives every core-domain output to 0. The
+       tiles follow through two more stages in the feeder, in step with the
+       samples.
+     - The sample word of the third ``core_clk`` cycle after the pin rises
+       is the first taken. APB accesses end with PSLVERR and no effect until
+       the core's reset flag clears, no earlier than 63 ``core_clk`` cycles
+       after the reset ends and only after the bus side has echoed the flag
+       with no request up. The testbench's first access, 20 ``pclk`` cycles
+       after the reset ends, succeeds. ``dly_*`` stay 0 until DELAY is
+       written again.
+   * - ``presetn``
+     - ``u_sync_bus_rst`` on ``pclk``
+     - returns the bus side of the bridge to idle and drives ``prdata``,
+       ``pready`` and ``pslverr`` to 0. An access in flight is dropped, and
+       a write that the core has already done stands. The engine keeps
+       running with its configuration.
+     - An access, even one started in the first ``pclk`` cycle after the
+       pin rises, is held in wait states until the bus side leaves reset and
+       sees the core's acknowledge low, and is then done normally.
+
+The shortest core reset that the testbench applies is two ``core_clk``
+cycles (``test=core_reset``). The flag's 63-cycle hold was sized for an old
+echo's drain through both synchronizers (about 48 ``core_clk`` cycles) with
+``pclk`` at 100 MHz and ``core_clk`` at 1.1 GHz. ``pclk`` should therefore
+not run much slower than 100 MHz beside a 1.1 GHz ``core_clk``.
+
+Port budgets
+------------
+
+The adjacent blocks get the share of each cycle in the table. Delays count
+from the mean arrival of the port's clock at the top's own registers, as the
+constraints ``constraints/hailar_smd_func.sdc`` and
+``constraints/hailar_smd_shift.sdc`` state and ``signoff/hailar_smd.toml``
+checks. A maximum input delay is the latest that data may reach the pin, a
+maximum output delay is what the receiver needs before the next edge, and
+the minimum of 0 in every row means that data at the pin may change from the
+edge on but not before it, so a receiving register's hold time must be
+covered by its own wire and clock. The last two columns show the engine's
+own side, with 25 ps of setup and 8 ps of hold uncertainty (300 ps of setup
+on ``pclk``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Adjacent block
+     - Outside, max and min
+     - Engine's setup slack at SS
+     - Engine's hold slack at FF
+     - Run
+   * - ``in_sample``, ``in_valid``, ``in_rgate``, ``in_agc``, ``in_erasure``
+     - ``core_clk``
+     - ADC capture
+     - input 320 ps, 0 ps
+     - 130.7 ps
+     - 19.5 ps
+     - top-10
+   * - ``dly_*``, ``seed_*``
+     - ``core_clk``
+     - equalizer, timing loop
+     - output 365 ps, 0 ps
+     - 282.5 ps
+     - 44.1 ps
+     - top-10
+   * - ``sync_found``
+     - ``core_clk``
+     - formatter, across the die
+     - output 455 ps, 0 ps
+     - 200.5 ps
+     - 110.6 ps
+     - top-10
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
+     - ``pclk``
+     - APB
+     - input 4.0 ns, 0 ns
+     - 5,236.1 ps
+     - 13.7 ps
+     - top-10
+   * - ``prdata``, ``pready``, ``pslverr``
+     - ``pclk``
+     - APB
+     - output 4.0 ns, 0 ns
+     - 5,406.3 ps
+     - 73.9 ps
+     - top-10
+   * - ``scan_in``, function mode
+     - ``pclk`` for bit 0, ``core_clk`` for the others
+     - test
+     - input 4.0 ns for bit 0 and 320 ps for the others, 0 ps
+     - 284.8 ps
+     - 12.5 ps
+     - top-10
+   * - every port except the clocks and resets
+     - its clock
+     - tester
+     - input and output 4.0 ns, 0 ns (shift mode)
+     - 4,667.8 ps (whole design)
+     - 4.4 ps (whole design)
+     - top-10
+   * - ``core_rst_n``, ``presetn``
+     - none
+     - reset sources
+     - asynchronous, 909 ps and 10 ns from the pin to the first stage
+     -
+     -
+     -
+
+The port slacks in function mode were measured with OpenSTA on the final
+netlist and parasitics of run top-10 and the function-mode constraints. The
+shift-mode figures are the sign-off's. ``scan_en`` is held low in function
+mode and high in shift mode by case analysis, and ``scan_out`` is gated to 0
+while ``scan_en`` is low.
+
+Power
+-----
+
+The supply pins are the bump landings on M9. ``flow/top/pdn.tcl`` builds a
+mesh of 1.6 um M8 and M9 straps with one ``VDD`` and one ``VSS`` strap in
+every 25 um, joined through M7 to the tiles' M6 supply pins and the top's
+own M5 and M6 straps, and lays each landing on a crossing of its rail's own
+M8 and M9 straps. A landing is a 1.6 x 10 um stretch of an M9 strap, the
+size of a pad, and is a pin of the block. The stage writes the landings to
+``build/top/bumps.toml``, which the sign-off configuration copies. Each
+landing is given to the IR-drop analysis as five feed points 2 um apart
+along its strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Landings
+     - Columns, x (um)
+     - Rows, y (um)
+     - Run
+   * - ``VDD``
+     - 22
+     - 34.026 to 484.026, every 50
+     - 48.48, 98.48 and 148.48 up to x = 284.026, 48.48 beyond it
+     - top-10
+   * - ``VSS``
+     - 22
+     - 21.526 to 471.526, every 50
+     - 35.98, 85.98 and 135.98 up to x = 271.526, 35.98 beyond it
+     - top-10
+
+A ``VDD`` landing sits over the west SRAM and a ``VSS`` landing over the
+east one. The 3% static IR-drop limit of each rail is split between the
+levels, because their drops add. The analysis takes the supply as ideal at
+the landings (and at the tile's pins for the tile), so any drop in the SoC's
+bumps and package comes on top of these figures. Both SRAMs are counted at
+the assumed 6 mW each, and the sum adds the worst points of the two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - Tile, from its M6 pins
+     - 0.5%
+     - 0.30% (2.09 mV)
+     - 0.25% (1.75 mV)
+     - tile-08
+   * - Top, from the landings to the tile pins
+     - 2.5%
+     - 1.92% (13.5 mV, at ``u_tile2``)
+     - 2.23% (15.6 mV, at ``u_dlybuf.u_sram0.u_ram``)
+     - top-10
+   * - Sum
+     - 3%
+     - 2.22%
+     - 2.48%
+     - tile-08, top-10
+
+The engine draws 114.99 mW at TT (0.7 V, 25 C) in run top-10. The activity
+comes from the top testbench's run ``test=workload`` in function mode with
+``core_clk`` at 0.909 ns and ``pclk`` at 10 ns, over 19.87 us (2,285 nJ).
+That run reads nine sectors of 1,800 to 2,000 slots with both readers
+combined (COMBINE 0), WINDOW_K 6, DELAY 300 and about 1% of the words in the
+reads invalid, and the delay buffer runs throughout. The simulation has no
+cell delays, so glitch power is left out. The figure is an estimate, because
+the SRAMs' share rests on their typical view and the assumed figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Basis
+     - Run
+   * - Eight tiles
+     - 90.40
+     - 11.30 mW each, the tile's figure on its own workload run
+     - tile-08
+   * - Two SRAMs, assumed
+     - 12.00
+     - 6 mW each
+     - top-10
+   * - Two SRAMs, Liberty
+     - 6.26
+     - internal and leakage power of the typical view on the workload
+     - top-10
+   * - Top's own cells
+     - 6.33
+     - of which 2.59 mW in the clock network
+     - top-10
+   * - Engine
+     - 114.99
+     -
+     - top-10
+
+SRAM macro
+----------
+
+The delay buffer holds two instances of the kit's ``fakeram_256x128`` behind
+the wrapper ``smd_sram``: ``u_dlybuf.u_sram0.u_ram`` (west, MY) and
+``u_dlybuf.u_sram1.u_ram`` (east, R0), with their pins on M4 along the long
+edges that face each other. The kit provides an abstract and a Liberty view
+but no layout, so the views are used as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Source
+     - Use
+   * - Abstract
+     - the kit's LEF, 16.72 x 84 um
+     - floorplan, routing and the top's abstract
+   * - Timing
+     - the kit's Liberty, typical only (0.7 V, 25 C)
+     - read unchanged in the SS, TT and FF sessions, with its own derate
+   * - Simulation
+     - the project's ``tb/fakeram_256x128.v``, with the same pins and an
+       overwriting write
+     - every simulation and the sign-off, because the kit's model ORs each
+       write into the old word
+   * - Layout
+     - none
+     - the cell is empty in ``final.gds``
+   * - Power
+     - the Liberty's internal and leakage power, plus 6 mW assumed
+     - power and IR drop
+
+Because the timing view is typical only, both modes' constraints put a
+derate of 10% early and late on the macro's own cell delays, twice the 5% of
+the cells that are timed at their corner. The Liberty's access time is a
+flat 218 ps. With the derate, the read path into the buffer's read register
+keeps 472.0 ps of setup slack at SS, and the write data keep 11.3 ps of hold
+slack at FF (run top-10, OpenSTA on the final netlist and parasitics). Every
+figure that rests on the macro (timing through it, power and IR drop) is an
+estimate until a memory with views at each corner and a layout replaces it.
+A replacement needs the pins and footprint of the kit's macro and a read
+time that fits the slack above, and its layout must be merged into the
+stream.
+
+Scan
+----
+
+The engine has four scan chains. The top's own scan flops form four runs,
+and top chain k then passes through chain k of ``u_tile0`` to ``u_tile7`` in
+order before it reaches ``scan_out[k]``. Each tile's ``scan_in`` and each
+``scan_out`` port pass through an AND with ``scan_en``, so the chains rest
+at 0 in function mode. The lengths come from ``chains.tsv`` of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Top flops
+     - Flops in each tile's chain
+     - Shift length
+     - Clocks
+     - ``scan_out`` against ``scan_in``
+     - Run
+   * - 0
+     - 355 (81 on ``pclk``, then the lockup latch, then 274 on ``core_clk``)
+     - 514
+     - 4,467
+     - ``pclk``, then ``core_clk``
+     - inverted
+     - top-10, tile-08
+   * - 1
+     - 356
+     - 515
+     - 4,476
+     - ``core_clk``
+     - as shifted in
+     - top-10, tile-08
+   * - 2
+     - 355
+     - 514
+     - 4,467
+     - ``core_clk``
+     - inverted
+     - top-10, tile-08
+   * - 3
+     - 356
+     - 515
+     - 4,476
+     - ``core_clk``
+     - as shifted in
+     - top-10, tile-08
+
+The scan flop ``SDFH`` has only a QN output, so every flop inverts the
+chain's data, and a chain of odd length delivers it inverted. The engine has
+1,422 scan flops in the top and 2,058 in each tile. The twelve flops of the
+six two-flop synchronizers in the top are plain flops outside the chains.
+One lockup latch, ``scan_lockup0`` (``DLLx1_ASAP7_75t_L`` on ``pclk``, open
+while ``pclk`` is low), sits where chain 0 passes from its ``pclk`` flops to
+its ``core_clk`` flops, and no chain ends on a synchronizer's first stage.
+``make checks`` traced all four chains on the final databases of both levels
+and shifted a pattern through the final netlists at these lengths and
+polarities.
+
+The shift mode is set by ``scan_en`` held high, which makes every scan flop
+take SI and opens every clock gate. Its constraints run both clocks at 10 ns
+from their pins and give every port but the clocks and resets 4.0 ns each
+way, 40% of the period. The resets stay asynchronous. The bridge's crossings
+lose their hold check, as in function mode, while chain 0's crossing through
+the lockup latch keeps both checks. The tile's shift constraints give its
+ports 40% of the period in the same way. The shift simulation holds both
+resets high and every functional input at 0. Run top-10's shift mode has
++4,667.8 ps of setup slack at SS and +19.0 ps and +4.4 ps of hold slack at
+SS and FF.
+
+Capture with both clock pins on one tester clock is timed only as function
+mode, in which the two clocks are asynchronous and the paths between them
+have no hold check. ``scan_en`` is a constant in each mode, so its change
+between shift and capture is not timed either.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both levels and collects each level's views in a
+folder of its own, ``build/handoff/smd_tile`` and ``build/handoff/hailar_smd``
+(``make handoff-tile`` and ``make handoff-top`` build one level). Every stage
+is redone when the content of its inputs changes, and every stage runs on a
+fixed number of threads, because the placer and the router give other
+results on another count. ``RUN`` names the run in the manifests, by default
+the commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files (``LEVEL`` is ``hailar_smd`` or ``smd_tile``)
+   * - Layout
+     - ``LEVEL.gds``; the top's has the tile's stream merged and an empty
+       SRAM cell
+   * - Abstract
+     - ``LEVEL.lef``
+   * - Timing
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+   * - Netlist
+     - ``LEVEL.v`` without fill and tap cells, ``LEVEL_pg.v`` with supply pins
+   * - Parasitics
+     - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+   * - Constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+   * - Sums
+     - ``manifest.tsv``, with each view's size, sha256 sum, corner, run and
+       commit
+
+Each SDC stands alone. It is the level's constraints as read on its final
+database at SS and written back as plain commands, so every port delay names
+the register whose clock arrival is nearest the mean as its reference. The
+driving cells and loads are stand-ins for the neighbouring blocks, listed
+last under a comment, and are replaced at integration. The reasons for the
+timing exceptions are given only in the source constraints in
+``constraints/``.
+
+The abstracts, Liberty views, SDC files and manifests are also committed in
+``views/``, and the sign-off compares each build's views with them. The
+SoC times the engine through the top's Liberty views. A flat analysis needs
+both levels' netlists and parasitics. The kit has one set of extraction
+rules, so the three parasitics files of a level hold the same extraction.
+The SRAM's abstract and Liberty view come from the kit.
+
+Open items
+----------
+
+The open items of the sign-off are listed in ``signoff/pending``, and the
+README lists the rest. Those that touch integration follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Effect on integration
+     - Run
+   * - The top's sign-off fails on clocks. ``core_clk`` port registers lie up
+       to 49.5 ps from their mean at SS, 46.0 ps at TT and 46.9 ps at FF,
+       against 45.45 ps, and three clock pins at the far end of the winner
+       gate's leaf see 78.9 ps of slew at TT against 60 ps.
+     - The port budgets hold with the slacks above, but the engine is not
+       signed off.
+     - top-10
+   * - Flat timing across both levels misses setup by 5.5 ps at SS at
+       ``u_tile0/combine_q_reg[0]`` and hold by 2.6 ps at FF on five
+       endpoints, where the top's sign-off on the tile's views passes.
+     - A flat analysis of the SoC will report these paths.
+     - top-10
+   * - Four-state simulation of the top's synthesized and final netlists
+       leaves ``seed_valid`` unknown from cycle 553 of the check's 855 and
+       ``sync_found`` from cycle 554, because ``u_seed.count_q_reg[3]``
+       stays unknown through reset. Every two-valued state gives 0.
+     - A four-state gate-level simulation of the SoC needs that flop given
+       a known value at reset.
+     - top-10
+   * - The abstract obstructs the whole bounding box on every layer from the
+       wells up to Pad, the notch included, and Pad over the landings.
+     - A placer or router that reads it keeps the servo demodulator out of
+       the notch and cannot reach the landings from above, until the
+       obstruction is cut back to the L and opened over the landings.
+     - top-10
+   * - The SRAM has no layout and a typical view only.
+     - The memory's layout must be merged, and timing, power and IR drop
+       through it are estimates.
+     - top-10
+   * - Capture across the two clock domains with one tester clock, and the
+       change of ``scan_en``, are not timed.
+     - Test patterns must treat captures across the bridge as unknown.
+     - top-10
+   * - The top ECO's detailed router stops on one scan flop's SE pin
+       (DRT-1231) in every round so far, and the stage then routes that
+       flop's nets and its neighbours' again, which has routed clean each
+       time.
+     - A rebuild may log the error before it completes.
+     - top-10
+   * - The locked cell limits (52,000 for the tile, 34,000 for the top) are
+       twice the planned sizes.
+     - none on the views
+     -
