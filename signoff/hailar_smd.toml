@@ -313,3 +313,15 @@ sources.VSS = [
   ["M9", 471.526, 37.980],
   ["M9", 471.526, 39.980],
 ]
+
+[[rebuilt]]
+committed = "views/hailar_smd/*.lib"
+built = "build/handoff/hailar_smd/*.lib"
+
+[[rebuilt]]
+committed = "views/hailar_smd/*.lef"
+built = "build/handoff/hailar_smd/*.lef"
+
+[[rebuilt]]
+committed = "views/hailar_smd/*.sdc"
+built = "build/handoff/hailar_smd/*.sdc"

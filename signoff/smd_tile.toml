@@ -40,3 +40,15 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+[[rebuilt]]
+committed = "views/smd_tile/*.lib"
+built = "build/handoff/smd_tile/*.lib"
+
+[[rebuilt]]
+committed = "views/smd_tile/*.lef"
+built = "build/handoff/smd_tile/*.lef"
+
+[[rebuilt]]
+committed = "views/smd_tile/*.sdc"
+built = "build/handoff/smd_tile/*.sdc"
