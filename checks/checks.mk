@@ -35,12 +35,12 @@ define part
 endef
 
 .PHONY: checks checks-prepare cell-models flat-sessions flat-timing flat-skew floorplan-checks \
-  slvt-share scan-chains scan-shift four-state gating checks-selftest
+  slvt-share scan-chains scan-shift four-state reset-fold gating checks-selftest
 
 # all checks
 # Every group runs even after another has failed, and the umbrella fails at
 # the end if any did.
-CHECK_GROUPS := floorplan-checks slvt-share scan-chains four-state gating scan-shift "flat-timing flat-skew"
+CHECK_GROUPS := floorplan-checks slvt-share scan-chains four-state reset-fold gating scan-shift "flat-timing flat-skew"
 checks:
 	@status=0; \
 	for group in $(CHECK_GROUPS); do \
@@ -105,6 +105,22 @@ four-state: cell-models
 	@rm -f $(CHECKS_PARTS)/four_state_*.txt
 	$(foreach run,$(FOUR_STATE_RUNS),$(call part,four_state_$(run),checks/run_bench.sh four_state_$(run) $(CHECKS_WORK) $(four_state_$(run))))
 	@checks/collect.sh $(CHECKS)/four_state.txt $(foreach run,$(FOUR_STATE_RUNS),$(CHECKS_PARTS)/four_state_$(run).txt)
+
+# reset folding
+# One rising edge in reset, with every other input and every flop off the
+# reset path unknown, must bring each reset flop of a netlist to its RTL
+# value. The top runs with its tiles as blocks of unknown outputs.
+RESET_FOLD_LEVELS := tile top
+reset_fold_tile = --top smd_tile --reset rst_n --rtl $(TILE_RTL) --models $(CELL_MODELS) \
+  --bench tb/four_state/reset_fold_tile.v --netlist synth=$(CHECK_TILE_SYNTH) final=$(CHECK_TILE_NETLIST)
+reset_fold_top = --top hailar_smd --reset core_rst_n presetn --rtl $(TOP_RTL) --models $(CELL_MODELS) $(SRAM_MODEL) \
+  --stub smd_tile=rtl/smd_tile.v --bench tb/four_state/reset_fold_top.v \
+  --netlist synth=$(CHECK_TOP_SYNTH) final=$(CHECK_TOP_NETLIST)
+
+reset-fold: cell-models
+	@rm -f $(CHECKS_PARTS)/reset_fold_*.txt
+	$(foreach level,$(RESET_FOLD_LEVELS),$(call part,reset_fold_$(level),python3 checks/reset_fold.py --name reset_fold_$(level) $(reset_fold_$(level)) --work $(CHECKS_WORK)/reset_fold_$(level)))
+	@checks/collect.sh $(CHECKS)/reset_fold.txt $(foreach level,$(RESET_FOLD_LEVELS),$(CHECKS_PARTS)/reset_fold_$(level).txt)
 
 # clock gates
 # Every run of both benches is repeated on the RTL with a checker bound to
