@@ -24,6 +24,11 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 4000 [all_outputs]
+
+# The functional inputs come from the same top registers over the same
+# wires as in the functional mode, so they keep its minimum budget of 60 ps.
+# scan_in and the outputs keep zero.
+set_input_delay {*}$outside -min 60 [get_ports {rst_n cfg_* smp_* ctl_*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -min 0 [all_outputs]

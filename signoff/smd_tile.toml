@@ -36,10 +36,15 @@ input_ns = [0.0, 0.63]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.06, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
 
 [[rebuilt]]
 committed = "views/smd_tile/*.lib"
