@@ -86,13 +86,73 @@ set port_names [lmap name [port_clock_pins] {
 }]
 set port_offsets [port_leaf_offsets $port_names]
 set port_steps [port_leaf_steps $port_offsets 20e-12]
+
+# late port leaves
+# A port leaf that is late beyond its window and takes no step above, since
+# it has the strongest buffer and no delay buffer in front, is fed instead
+# from the net of a delay buffer within reach whose arrival is earlier by
+# about its lateness. The west edge's input registers hang on a branch that
+# runs along the spine and back, and their leaves lay 27 ps after the mean
+# at SS and 42 ps at FF at global route in run top-11, while the balanced
+# leaves beside them are fed through chains of delay buffers.
+proc reparent_steps {offsets steps window reach} {
+    set taken {}
+    foreach step $steps {
+        set object [lindex $step 1]
+        if {[lindex $step 0] eq "delay"} {
+            set object [$object getInst]
+        }
+        dict set taken [$object getName] 1
+    }
+    set chains {}
+    foreach inst [$::block getInsts] {
+        if {[string match clock*delay_* [$inst getName]]} {
+            lappend chains $inst
+        }
+    }
+    set reparents {}
+    dict for {leaf corners} $offsets {
+        set slow [dict get $corners slow]
+        set fast [dict get $corners fast]
+        set late [expr {max(abs($slow), abs($fast))}]
+        if {$late <= $window || ($slow + $fast) / 2 <= 8e-12} continue
+        set driver [leaf_driver [$::block findNet $leaf]]
+        if {$driver eq "" || [dict exists $taken [$driver getName]]} continue
+        set head [$driver findITerm A]
+        set here "[$driver getName]/A"
+        set domain [leaf_domain [$head getNet]]
+        lassign [$driver getLocation] x y
+        set best ""
+        set best_late $late
+        foreach inst $chains {
+            lassign [$inst getLocation] cx cy
+            if {abs($cx - $x) + abs($cy - $y) > $reach} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || $net eq [$head getNet] || [leaf_domain $net] ne $domain} continue
+            set there "[$inst getName]/Y"
+            set after [expr {max(abs($slow + [arrival $there slow] - [arrival $here slow]),
+                abs($fast + [arrival $there fast] - [arrival $here fast]))}]
+            if {$after < $best_late} {
+                set best $net
+                set best_late $after
+            }
+        }
+        if {$best ne ""} {
+            puts [format "trim: port leaf %s %+.1f/%+.1f ps, fed from %s, about %.1f ps" $leaf \
+                [expr {$slow * 1e12}] [expr {$fast * 1e12}] [$best getName] [expr {$best_late * 1e12}]]
+            lappend reparents [list $head $best]
+        }
+    }
+    return $reparents
+}
+set reparents [reparent_steps $port_offsets $port_steps 20e-12 [expr {40 * [$block getDbUnitsPerMicron]}]]
 puts "trim: port leaves [port_leaf_spread $port_offsets], [llength $port_steps] steps"
 
 # The round runs only where the extracted layout misses setup, hold or a
 # slew limit at either corner. Otherwise the routed database passes on
 # unchanged.
 set slew_misses [sta::max_slew_violation_count]
-set missed [expr {$slew_misses > 0 || [llength $trims] > 0 || [llength $port_steps] > 0}]
+set missed [expr {$slew_misses > 0 || [llength $trims] > 0 || [llength $port_steps] > 0 || [llength $reparents] > 0}]
 puts "eco: $slew_misses slew misses"
 foreach corner {slow fast} {
     foreach side {max min} {
@@ -128,13 +188,24 @@ if {$missed} {
         remove_buffer $inst
     }
     apply_port_leaf_steps $port_steps
+    foreach reparent $reparents {
+        lassign $reparent head net
+        set old [$head getNet]
+        $head disconnect
+        $head connect $net
+        foreach changed [list $old $net] {
+            if {[$changed getWire] ne "NULL"} {
+                odb::dbWire_destroy [$changed getWire]
+            }
+        }
+    }
     set clock_resized {}
     foreach step $port_steps {
         if {[lindex $step 0] eq "upsize"} {
             dict set clock_resized [[lindex $step 1] getName] 1
         }
     }
-    puts "eco: [llength $trims] trunk delay buffers out, [llength $port_steps] port leaf steps"
+    puts "eco: [llength $trims] trunk delay buffers out, [llength $port_steps] port leaf steps, [llength $reparents] port leaves fed anew"
     repair_design
     if {[catch {repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
         -max_buffer_percent 5 -skip_pin_swap} message]} {
