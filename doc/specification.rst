@@ -570,6 +570,15 @@ region. Each tile's tree sets its own insertion delay, which the top's tree
 balances through the tile's timing view. Skew across the tiles and the top must
 stay within 100 ps. ``pclk`` has a small tree in the top region.
 
+The top's port registers hang on clock leaves of their own, one for each group
+of nearby port registers, which are balanced against the mean clock arrival of
+all the top's registers, the reference of the port budgets. The tile's
+functional inputs have a minimum budget of 60 ps after the tile's mean
+arrival in both modes, because each comes from a top register across the
+spine channel (the earliest changed 129 ps after the tile's mean at FF in
+run top-10). The tile's outputs and ``scan_in`` keep a minimum of zero, and
+the top closes hold on them.
+
 Tiles use M1 and M2 rails with M5 and M6 straps, and their supply pins are on
 M6. The top region and the channel have their own rails and M5 and M6 straps,
 and the SRAMs get M5 and M6 straps down to their M4 supply pins. Above
