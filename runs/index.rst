@@ -185,10 +185,32 @@ them has run.
      - 0
      -
      - 13,894 own, final
+   * - tile-09
+     - scripts of 0250c45
+     - tile, reset gates, 60 ps minimum input budget, derated views
+     - ECO, GDS, views, whole sign-off (PASS)
+     - +16.3 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 3,574
+     - 25,603 without taps and fill
+   * - top-11
+     - scripts of 34836cc, tile-09 views
+     - top, port leaves of their own balanced against the top's mean
+     - route; stopped in the ECO
+     - -959.8 (flow)
+     - -10,527 (flow)
+     - +3.6 (FF, flow)
+     - 0
+     - 0
+     -
+     - 14,838 own without taps, routed
 
 Records: tile-01-first-placement, tile-02-template-length,
 tile-03-l40-placement, top-01-first-placement, tile-04-route-trial,
 tile-05-outline-and-enable, tile-06-routed, tile-07-eco, tile-08-clean-rebuild, top-02-congestion,
 top-03-scan, top-04-clock-tree, top-05-route-proveout, top-06-final-outline,
 top-07-clock-tree-final-outline, top-08-route-final-views, top-09-grid-slew-ports,
-top-10-clock-trim. Whole sign-off figures are in signoff.csv.
+top-10-clock-trim, tile-09-budgets-reset-gates, top-11-port-leaves. Whole sign-off figures are in signoff.csv.
