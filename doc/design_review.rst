@@ -5,7 +5,9 @@ The plan of Hailar-SMD was reviewed against the requirements before design
 work began, by working concrete cases through it. The table keeps each fault
 that was shown with a failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. Rows 1 to 9 come
-from the first review of the plan and rows 10 to 13 from a second one. Bench
+from the first review of the plan and rows 10 to 13 from a second one. Rows 14
+to 19 are causes found in the implementation runs that a review of the plan
+should have caught. Bench
 runs are named by their plusargs (``test=NAME``) in the top-level testbench.
 
 .. list-table::
@@ -151,6 +153,59 @@ runs are named by their plusargs (``test=NAME``) in the top-level testbench.
        is in the pipeline or a sum is selected, whatever ``in_rgate`` does.
      - ``test=rgate``: ``in_rgate`` and ``in_valid`` falling three cycles
        after the winner's word, with the seeds checked against the model.
+   * - 14
+     - The port budgets count from the mean clock arrival of all the top's
+       registers, but the top's port balance measured the port registers
+       against their own mean, which it then chased from 530 to 569 ps at SS
+       while the top's mean stayed near 468 ps (run top-10).
+     - serious
+     - Every balance stage measures the port leaves against the mean of all
+       the top's registers, and each group of nearby port registers has a
+       leaf of its own.
+     - Run top-11 (balance readings at every stage); the sign-off's port
+       check.
+   * - 15
+     - The tile's minimum input budget of 0 ps at its mean arrival, which the
+       top never gives, made hold repair put 149 delay cells behind 140 input
+       pins, and flat timing then missed setup into ``combine_q_reg`` by
+       5.5 ps (run top-10).
+     - minor
+     - A minimum of 60 ps on the functional inputs in both modes, derived
+       from the top's launch at FF.
+     - Run tile-09 (no delay cell behind a functional pin); flat hold in
+       ``make checks``.
+   * - 16
+     - The tile's timing views carried no derates and no slew dependence,
+       and only the late clock-to-output, so the top saw its tile paths 33 ps
+       too optimistic for setup and 7 ps for hold (run top-10).
+     - serious
+     - The views' checks and clock-to-output are rebuilt as derated tables
+       over the slews at the pin and the clock pin.
+     - Run tile-09 (view tables); flat timing in ``make checks``.
+   * - 17
+     - Synthesis folded a synchronous reset into next-state logic that clears
+       ``u_seed.count_q_reg[3]`` only as Q AND QN, which a four-state
+       simulation of the netlist cannot resolve.
+     - minor
+     - Every synchronous reset or set is a kit gate in front of its flop's D.
+     - The reset-fold check and the four-state benches in ``make checks``.
+   * - 18
+     - The engine's abstract obstructed the whole bounding box, the servo
+       demodulator's notch included.
+     - serious
+     - The obstructions are cut back to the L, and both abstracts state
+       their allowed mirror images.
+     - The abstract written by the top's view stage (not yet on a finished
+       top).
+   * - 19
+     - The west edge's input registers take their clock along the spine back
+       from the top region, the top's longest clock wire, so they lie late
+       against the mean at every corner and their inputs need about ten hold
+       buffers each (run top-11).
+     - serious
+     - Open: a branch of their own from the clock pin, which lies beside
+       them.
+     - Run top-11.
 
 The budgets that were recomputed and found sound are the widths of the
 interpolator sums, combined samples, scores (40,960 at L = 40 fits 17 bits) and
