@@ -44,7 +44,9 @@ The block is an L. Its bounding box and notch are those of the final layout.
 
 The notch belongs to the servo demodulator. Its two edges carry no pins, and
 the final DEF of run top-10 has no cell, wire or supply strap of the engine
-inside it. The abstract still covers it with obstructions (see Open items).
+inside it. The abstract of run top-10 still covers it with obstructions. The
+view stage now cuts them back to the L and states the allowed mirror images
+(``SYMMETRY X Y``), which takes effect with the next finished top.
 
 Each engine may be placed in R0, MY, MX or R180. Rotations by 90 degrees are
 not allowed, because the pins and the supply mesh of the block follow the
@@ -656,25 +658,26 @@ README lists the rest. Those that touch integration follow.
        against 45.45 ps, and three clock pins at the far end of the winner
        gate's leaf see 78.9 ps of slew at TT against 60 ps.
      - The port budgets hold with the slacks above, but the engine is not
-       signed off.
+       signed off. The rebuild on the tile views of run tile-09 (run top-11)
+       missed setup after routing and was stopped.
+     - top-10, top-11
+   * - Flat timing across both levels misses setup by 5.5 ps at SS and hold
+       by 2.6 ps at FF (run top-10). The tile's views now carry derated
+       tables and the tile has no delay cell behind its inputs (run tile-09),
+       but no top has been finished on them.
+     - A flat analysis of the SoC may report these paths until the top is
+       rebuilt.
+     - top-10, tile-09
+   * - The four-state simulation of the top's final netlist of run top-10
+       leaves ``u_seed.count_q_reg[3]`` unknown through reset. Synthesis now
+       keeps every synchronous reset in front of D.
+     - A four-state gate-level simulation of the top-10 netlist needs that
+       flop given a known value at reset.
      - top-10
-   * - Flat timing across both levels misses setup by 5.5 ps at SS at
-       ``u_tile0/combine_q_reg[0]`` and hold by 2.6 ps at FF on five
-       endpoints, where the top's sign-off on the tile's views passes.
-     - A flat analysis of the SoC will report these paths.
-     - top-10
-   * - Four-state simulation of the top's synthesized and final netlists
-       leaves ``seed_valid`` unknown from cycle 553 of the check's 855 and
-       ``sync_found`` from cycle 554, because ``u_seed.count_q_reg[3]``
-       stays unknown through reset. Every two-valued state gives 0.
-     - A four-state gate-level simulation of the SoC needs that flop given
-       a known value at reset.
-     - top-10
-   * - The abstract obstructs the whole bounding box on every layer from the
-       wells up to Pad, the notch included, and Pad over the landings.
+   * - The abstract of run top-10 obstructs the whole bounding box on every
+       layer, the notch included.
      - A placer or router that reads it keeps the servo demodulator out of
-       the notch and cannot reach the landings from above, until the
-       obstruction is cut back to the L and opened over the landings.
+       the notch, until the top's views are written again.
      - top-10
    * - The SRAM has no layout and a typical view only.
      - The memory's layout must be merged, and timing, power and IR drop
@@ -684,13 +687,8 @@ README lists the rest. Those that touch integration follow.
        change of ``scan_en``, are not timed.
      - Test patterns must treat captures across the bridge as unknown.
      - top-10
-   * - The top ECO's detailed router stops on one scan flop's SE pin
-       (DRT-1231) in every round so far, and the stage then routes that
-       flop's nets and its neighbours' again, which has routed clean each
-       time.
+   * - The router stops an incremental routing on a pin that a wire enters
+       exactly at a worker edge (DRT-1231). Both ECOs take such wires off
+       before routing and keep a retry.
      - A rebuild may log the error before it completes.
-     - top-10
-   * - The locked cell limits (52,000 for the tile, 34,000 for the top) are
-       twice the planned sizes.
-     - none on the views
-     -
+     - top-10, tile-09
