@@ -63,6 +63,28 @@ foreach name $port_names {
     dict set port_leaves [[[db_iterm $name] getNet] getName] 1
 }
 
+# west port branch
+# The port registers beside the clock pin would take their clock back along
+# the spine, the top's longest clock wire, and came out 50 ps late at SS and
+# 62 ps at FF after routing (run top-11). Their leaves are fed from the
+# clock pin's own net through a chain of delay buffers instead, which tracks
+# the mean's ratio between the corners, and the port leaf balance below
+# sets the chain's length.
+set clock_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set branch 0
+dict for {leaf one} $port_leaves {
+    set driver [leaf_driver [$block findNet $leaf]]
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] x y
+    if {abs($x - [$clock_pin xMin]) + abs($y - [$clock_pin yMin]) > 60 * $micron} continue
+    set head [$driver findITerm A]
+    $head disconnect
+    $head connect [$block findNet core_clk]
+    apply_port_leaf_steps [list [list delay $head 20]]
+    incr branch
+}
+puts "port leaves fed from the clock pin: $branch"
+
 # leaf balance
 # The tree builder spreads the top's registers over more than 100 ps, since
 # the tree is centred on the top region and the spine flops hang on short
