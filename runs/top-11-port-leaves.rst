@@ -82,13 +82,44 @@ coupling to one neighbour on one of them) and 560 ps of slew, which cost
 617 and 374 ps. The west edge holds the input pins, their port buffers,
 the port registers, the five BUFx12f twins and now about 700 hold buffers.
 
+Trial after the run
+-------------------
+
+The port leaves within 60 um of the clock pin (four groups of the west
+edge's input registers) are now fed from the clock pin's net through a
+chain of delay buffers that the port leaf balance sizes (commit 417dbc0,
+``flow/top/cts.tcl``). Run from top-11's scan database through the
+clock stage and global route only::
+
+    cts:  port leaves fed from the clock pin: 4
+          port leaf balance 3: 17 leaves, slow -14.6 to +35.0 ps, fast -28.8 to +14.4 ps, 0 steps
+          setup slow 14.1 ps, hold slow 13.4 ps, setup fast 268.1 ps, hold fast 2.2 ps
+    global route:
+          port leaf balance at global route 1: 17 leaves, slow -13.7 to +32.7 ps, fast -34.4 to +13.0 ps, 0 steps
+
+The chain's buffers scale more between the corners than the mean does, the
+opposite of the wire, so the chain-fed leaves sit late at SS and early at
+FF. The route stage's repair at global route then gave::
+
+    global route balanced: setup slow -11.8 ps (tns -19.9), hold slow 16.0 ps,
+                           setup fast 264.5 ps, hold fast -1.4 ps (tns -1.4)
+    [INFO RSZ-0032] Inserted 130 hold buffers.
+    global route repaired: setup slow -206.8 ps (tns -206.8), hold slow 30.9 ps,
+                           setup fast 42.6 ps, hold fast 19.6 ps
+
+Hold now takes 130 buffers instead of 528, and one endpoint misses setup:
+``in_valid`` into ``u_feeder.word_valid_q_reg``. That register's leaf is
+the one west group left on the spine's return wire (more than 60 um from
+the pin), clocked at 470 ps at SS against 555 ps at the SDC's reference
+register, and the input's own net carries 53 fF to a hold buffer. Detailed
+routing, extraction and the ECO were not run on this trial.
+
 Next steps
 ----------
 
-- Give the west edge's input registers a clock branch of their own from
-  the clock pin, which lies beside them, through a chain of delay buffers
-  sized to the mean, instead of the spine's return wire. A buffer chain
-  tracks the mean's ratio between the corners, where the wire does not.
+- Put every west group on the branch from the clock pin (the reach of
+  60 um left ``word_valid_q_reg`` on the spine), then route the top with it
+  and judge its port leaves and the inputs' hold after extraction.
 - Judge the port leaves and the trunk on routed clock nets: route the clock
   nets first, extract, balance, then route the rest.
 - Keep the input registers early rather than late against the reference

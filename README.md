@@ -71,7 +71,8 @@ attempts made, and explained in the run records.
 
 - Top port skew: the west edge's input registers lie late against the
   top's mean (49.5 ps at SS in top-10, 62 ps at FF routed in top-11), because
-  their clock returns along the spine. Next: a branch from the clock pin.
+  their clock returns along the spine. A branch from the clock pin is in the
+  clock stage since commit 417dbc0, tried to global route only.
 - Top setup at routing in the current flow (top-11): hold repair on those
   late inputs strings about ten buffers on each input.
 - Top clock slew at TT, 78.9 ps on the winner gate's leaf (top-10); long
