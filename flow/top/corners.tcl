@@ -128,3 +128,40 @@ proc report_flat_latency {} {
     }
     return $lines
 }
+
+# constraints on the stage's parasitics
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read. Read before the stage's parasitics
+# exist, it picks on cell delays alone, so the stages that repair read the
+# SDC again once their parasitics are in.
+proc read_stage_constraints {} {
+    read_constraints $::env(SDC)
+    set_max_transition 150 [current_design]
+    set_propagated_clock [all_clocks]
+}
+
+# input port nets
+# The hold repair puts its buffer midway between a net's driver and the
+# load on the failing path. On an input port's own net that lengthens the
+# wire behind the SDC's stand-in driver: in a trial on run top-11's scan
+# database, in_valid's net came to 53 fF and its stand-in driver took 312 ps
+# at SS. Repairs leave the nets between the data input pins and their port
+# buffers alone and buffer behind the port buffer instead. scan_en, held
+# by case analysis, and the clocks are not among them.
+proc keep_input_nets {} {
+    set skip {scan_en}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend skip [get_full_name $source]
+        }
+    }
+    set count 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $skip} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        $net setDoNotTouch 1
+        incr count
+    }
+    return $count
+}

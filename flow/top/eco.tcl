@@ -12,6 +12,10 @@ set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
 read_spef -corner slow $::env(OUT_DIR)/routed.spef
 read_spef -corner fast $::env(OUT_DIR)/routed.spef
+read_stage_constraints
+read_spef -corner slow $::env(OUT_DIR)/routed.spef
+read_spef -corner fast $::env(OUT_DIR)/routed.spef
+puts "eco: [keep_input_nets] input port nets kept from repair"
 set before [report_corners "before eco"]
 
 # clock trim

@@ -10,6 +10,7 @@ read_constraints $::env(SDC)
 set_max_transition 150 [current_design]
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
+puts "route: [keep_input_nets] input port nets kept from repair"
 
 # global route
 # Signals use M2 to M7 and the clock M4 to M7. M8 and M9 carry power only.
@@ -23,6 +24,7 @@ global_route -congestion_report_file $::env(OUT_DIR)/route_congestion.rpt -verbo
 
 # repair at global route
 estimate_parasitics -global_routing
+read_stage_constraints
 report_corners "global route balanced"
 repair_design
 global_route -start_incremental
