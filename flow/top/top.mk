@@ -232,6 +232,23 @@ $(TOP)/hailar_smd_FF.lib: $(TOP)/views.hash | $(FAST_LIBS)
 	$(TOP_VIEWS_ENV) CORNER=FF CORNER_LIBS='$(FAST_LIBS) $(TILE_FAST_LIB) $(SRAM_LIB)' \
 	  $(OPENROAD) -exit -log $(TOP)/views_FF.log flow/top/views.tcl
 
+# port registers by edge at each corner, on the views' parasitics
+TOP_PORT_SPREAD := $(foreach corner,SS TT FF,$(TOP)/port_spread_$(corner).txt)
+.PHONY: top-port-spread
+top-port-spread: $(TOP_PORT_SPREAD)
+
+$(TOP)/port_spread_SS.txt: $(TOP)/hailar_smd_SS.lib flow/top/port_spread.tcl flow/top/leaves.tcl
+	$(TOP_ENV) CORNER=SS CORNER_LIBS='$(SLOW_LIBS) $(TILE_SLOW_LIB) $(SRAM_LIB)' \
+	  $(OPENROAD) -exit -log $(TOP)/port_spread_SS.log flow/top/port_spread.tcl
+
+$(TOP)/port_spread_TT.txt: $(TOP)/hailar_smd_TT.lib flow/top/port_spread.tcl flow/top/leaves.tcl
+	$(TOP_ENV) CORNER=TT CORNER_LIBS='$(TT_LIBS) $(TILE_TYPICAL_LIB) $(SRAM_LIB)' \
+	  $(OPENROAD) -exit -log $(TOP)/port_spread_TT.log flow/top/port_spread.tcl
+
+$(TOP)/port_spread_FF.txt: $(TOP)/hailar_smd_FF.lib flow/top/port_spread.tcl flow/top/leaves.tcl
+	$(TOP_ENV) CORNER=FF CORNER_LIBS='$(FAST_LIBS) $(TILE_FAST_LIB) $(SRAM_LIB)' \
+	  $(OPENROAD) -exit -log $(TOP)/port_spread_FF.log flow/top/port_spread.tcl
+
 # floorplan targets on the final database
 .PHONY: top-final-check
 top-final-check: $(TOP)/final.odb
@@ -240,4 +257,4 @@ top-final-check: $(TOP)/final.odb
 
 # hand-off, as make signoff calls it
 .PHONY: top-handoff
-top-handoff: top-views top-final-check
+top-handoff: top-views top-final-check top-port-spread
