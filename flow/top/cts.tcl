@@ -67,9 +67,15 @@ foreach name $port_names {
 # The port registers beside the clock pin would take their clock back along
 # the spine, the top's longest clock wire, and came out 50 ps late at SS and
 # 62 ps at FF after routing (run top-11). Their leaves are fed from the
-# clock pin's own net through a chain of delay buffers instead, which tracks
-# the mean's ratio between the corners, and the port leaf balance below
-# sets the chain's length.
+# clock pin's own net through a chain of delay buffers instead, and the
+# port leaf balance below sets the chain's length. A chain of the clock
+# stage's LVT delay buffers slows 1.73 times from FF to SS against 1.56
+# for the top's mean arrival, so that the chain-fed leaves lay 28 ps late
+# at SS and 28 ps early at FF once centred; the input registers' hold at
+# SS then took about 440 hold buffers around the clock pin, whose nets the
+# router led around the crowd at up to 64 fF (run top-12). The chain is
+# therefore built of SLVT buffers, which slow 1.64 times (kit tables at
+# 10 ps and 6 fF), and the whole chain keeps that kind.
 set clock_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set branch 0
 dict for {leaf one} $port_leaves {
@@ -80,7 +86,9 @@ dict for {leaf one} $port_leaves {
     set head [$driver findITerm A]
     $head disconnect
     $head connect [$block findNet core_clk]
-    apply_port_leaf_steps [list [list delay $head 20]]
+    set ::port_delay_master $::env(CLOCK_BRANCH_BUFFER)
+    apply_port_leaf_steps [list [list delay $head 24]]
+    unset ::port_delay_master
     incr branch
 }
 puts "port leaves fed from the clock pin: $branch"
@@ -443,6 +451,7 @@ set_max_transition 150 [current_design]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners "before repair"
+puts "cts: [keep_input_nets] input port nets kept from repair"
 
 # scan enable
 # scan_en is held low by case analysis in this mode, so repair_design would

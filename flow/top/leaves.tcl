@@ -263,9 +263,18 @@ proc port_leaf_spread {offsets} {
     return [join $text {, }]
 }
 
-# one delay buffer in front of a pin, placed beside its cell
+# one delay buffer in front of a pin, placed beside its cell, of the kind
+# of the delay buffer that drives the pin already, else of the kind that
+# ::port_delay_master names, else the clock stage's delay buffer
 proc delay_in_front {iterm name} {
-    set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+    set master_name $::env(CLOCK_DELAY_BUFFER)
+    set driver [leaf_driver [$iterm getNet]]
+    if {$driver ne "" && [string match clock_port_delay_* [$driver getName]]} {
+        set master_name [[$driver getMaster] getName]
+    } elseif {[info exists ::port_delay_master]} {
+        set master_name $::port_delay_master
+    }
+    set master [[ord::get_db] findMaster $master_name]
     set inst [odb::dbInst_create $::block $master $name]
     $inst setLocation {*}[[$iterm getInst] getLocation]
     $inst setPlacementStatus PLACED
