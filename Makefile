@@ -81,6 +81,14 @@ pictures: $(TILE)/placed.odb $(TOP)/placed.odb
 	DATABASE=$(TILE)/placed.odb RESOLUTION=0.2 IMAGE=runs/img/tile_placed.png \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
 
+# the corner at the core_clk pin after routing, where the west edge's
+# input registers, their clock branch and their hold buffers sit
+.PHONY: picture-west
+picture-west: $(TOP)/routed.odb
+	@mkdir -p runs/img
+	DATABASE=$(TOP)/routed.odb RESOLUTION=0.04 AREA='0 75 70 128' IMAGE=runs/img/top_west_routed.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl
+
 .PHONY: pictures-final
 pictures-final: $(TILE)/final.odb $(TOP)/final.odb
 	@mkdir -p runs/img

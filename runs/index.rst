@@ -207,10 +207,22 @@ them has run.
      - 0
      -
      - 14,838 own without taps, routed
+   * - top-12
+     - scripts of f9968a9, tile-09 views
+     - top, west input registers' leaves on a chain from the clock pin
+     - route; stopped before the ECO
+     - -800.0 (flow)
+     - -2,432 (flow)
+     - -11.3 (SS, flow)
+     - 0
+     - 0
+     -
+     - 14,485 own without taps, routed
 
 Records: tile-01-first-placement, tile-02-template-length,
 tile-03-l40-placement, top-01-first-placement, tile-04-route-trial,
 tile-05-outline-and-enable, tile-06-routed, tile-07-eco, tile-08-clean-rebuild, top-02-congestion,
 top-03-scan, top-04-clock-tree, top-05-route-proveout, top-06-final-outline,
 top-07-clock-tree-final-outline, top-08-route-final-views, top-09-grid-slew-ports,
-top-10-clock-trim, tile-09-budgets-reset-gates, top-11-port-leaves. Whole sign-off figures are in signoff.csv.
+top-10-clock-trim, tile-09-budgets-reset-gates, top-11-port-leaves,
+top-12-west-branch. Whole sign-off figures are in signoff.csv.
