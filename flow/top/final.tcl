@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 read_libraries
-read_db $::env(OUT_DIR)/eco.odb
+read_db $::env(OUT_DIR)/swapped.odb
 set block [ord::get_db_block]
 
 # fill

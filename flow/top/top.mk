@@ -186,13 +186,29 @@ $(TOP)/eco.odb: $(TOP)/eco.hash | $(SLOW_LIBS) $(FAST_LIBS)
 	$(TOP_ENV) $(TOP_CORNERS_ENV) $(TOP_ROUTE_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	  $(OPENROAD) -exit -log $(TOP)/eco.log flow/top/eco.tcl
 
+# threshold swaps
+# Paths that still miss setup after the ECO take faster flavours of their
+# cells, which share outline and pins, on the routed layout.
+TOP_SETUP_TARGET := 3
+TOP_HOLD_TARGET := 5
+TOP_SWAP_ROUNDS := 40
+top-swap: $(TOP)/swapped.odb
+
+$(TOP)/swap.hash: $(TOP)/eco.odb FORCE
+	$(call stamp,$(TOP)/eco.odb $(TOP)/eco.spef flow/common.tcl flow/top/corners.tcl flow/top/swap.tcl $(TOP_SDC),\
+	  $(TOP_CORNERS_TEXT) $(TOP_SETUP_TARGET) $(TOP_HOLD_TARGET) $(TOP_SWAP_ROUNDS))
+
+$(TOP)/swapped.odb: $(TOP)/swap.hash | $(SLOW_LIBS) $(FAST_LIBS)
+	$(TOP_ENV) $(TOP_CORNERS_ENV) SETUP_TARGET=$(TOP_SETUP_TARGET) HOLD_TARGET=$(TOP_HOLD_TARGET) \
+	  SWAP_ROUNDS=$(TOP_SWAP_ROUNDS) $(OPENROAD) -exit -log $(TOP)/swap.log flow/top/swap.tcl
+
 # fill and stream
 # The SRAM is the kit's fakeram, which has no layout, so its cell stays
 # empty in the stream. The tile's own stream is merged in.
 top-final: $(TOP)/final.gds
 
-$(TOP)/final.hash: $(TOP)/eco.odb FORCE
-	$(call stamp,$(TOP)/eco.odb flow/common.tcl flow/top/final.tcl,$(FILL_CELLS))
+$(TOP)/final.hash: $(TOP)/swapped.odb FORCE
+	$(call stamp,$(TOP)/swapped.odb flow/common.tcl flow/top/final.tcl,$(FILL_CELLS))
 
 $(TOP)/final.odb $(TOP)/final.def &: $(TOP)/final.hash
 	$(TOP_ENV) FILL_CELLS='$(FILL_CELLS)' \
