@@ -187,20 +187,31 @@ $(TOP)/eco.odb: $(TOP)/eco.hash | $(SLOW_LIBS) $(FAST_LIBS)
 	  $(OPENROAD) -exit -log $(TOP)/eco.log flow/top/eco.tcl
 
 # threshold swaps
-# Paths that still miss setup after the ECO take faster flavours of their
-# cells, which share outline and pins, on the routed layout.
+# Paths that still miss setup in functional mode after the ECO take faster
+# flavours of their cells, and hold misses of the shift mode slower ones,
+# on the routed layout: the flavours share outline and pins.
 TOP_SETUP_TARGET := 3
-TOP_HOLD_TARGET := 5
+TOP_HOLD_TARGET := 3
+TOP_KEEP_TARGET := 5
 TOP_SWAP_ROUNDS := 40
+TOP_SWAP_TEXT := $(TOP_CORNERS_TEXT) $(TOP_SETUP_TARGET) $(TOP_HOLD_TARGET) $(TOP_KEEP_TARGET) $(TOP_SWAP_ROUNDS)
 top-swap: $(TOP)/swapped.odb
 
 $(TOP)/swap.hash: $(TOP)/eco.odb FORCE
-	$(call stamp,$(TOP)/eco.odb $(TOP)/eco.spef flow/common.tcl flow/top/corners.tcl flow/top/swap.tcl $(TOP_SDC),\
-	  $(TOP_CORNERS_TEXT) $(TOP_SETUP_TARGET) $(TOP_HOLD_TARGET) $(TOP_SWAP_ROUNDS))
+	$(call stamp,$(TOP)/eco.odb $(TOP)/eco.spef flow/common.tcl flow/top/corners.tcl flow/top/swap.tcl $(TOP_SDC),$(TOP_SWAP_TEXT))
 
-$(TOP)/swapped.odb: $(TOP)/swap.hash | $(SLOW_LIBS) $(FAST_LIBS)
-	$(TOP_ENV) $(TOP_CORNERS_ENV) SETUP_TARGET=$(TOP_SETUP_TARGET) HOLD_TARGET=$(TOP_HOLD_TARGET) \
-	  SWAP_ROUNDS=$(TOP_SWAP_ROUNDS) $(OPENROAD) -exit -log $(TOP)/swap.log flow/top/swap.tcl
+$(TOP)/swapped_func.odb: $(TOP)/swap.hash | $(SLOW_LIBS) $(FAST_LIBS)
+	$(TOP_ENV) $(TOP_CORNERS_ENV) SWAP_SIDE=setup SWAP_TARGET=$(TOP_SETUP_TARGET) KEEP_TARGET=$(TOP_KEEP_TARGET) \
+	  SWAP_ROUNDS=$(TOP_SWAP_ROUNDS) INPUT=$(TOP)/eco.odb OUTPUT=$@ REPORT=$(TOP)/swap_func.txt \
+	  $(OPENROAD) -exit -log $(TOP)/swap_func.log flow/top/swap.tcl
+
+$(TOP)/swap_shift.hash: $(TOP)/swapped_func.odb FORCE
+	$(call stamp,$(TOP)/swapped_func.odb $(TOP)/eco.spef flow/common.tcl flow/top/corners.tcl flow/top/swap.tcl $(TOP_SHIFT_SDC),$(TOP_SWAP_TEXT))
+
+$(TOP)/swapped.odb: $(TOP)/swap_shift.hash | $(SLOW_LIBS) $(FAST_LIBS)
+	$(TOP_ENV) $(TOP_CORNERS_ENV) SDC=$(TOP_SHIFT_SDC) SWAP_SIDE=hold SWAP_TARGET=$(TOP_HOLD_TARGET) \
+	  KEEP_TARGET=$(TOP_KEEP_TARGET) SWAP_ROUNDS=$(TOP_SWAP_ROUNDS) INPUT=$(TOP)/swapped_func.odb OUTPUT=$@ \
+	  REPORT=$(TOP)/swap_shift.txt $(OPENROAD) -exit -log $(TOP)/swap_shift.log flow/top/swap.tcl
 
 # fill and stream
 # The SRAM is the kit's fakeram, which has no layout, so its cell stays
