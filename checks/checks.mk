@@ -171,6 +171,48 @@ flat-timing: flat-sessions
 flat-skew: flat-sessions
 	@checks/collect.sh $(CHECKS)/flat_skew.txt $(foreach corner,$(FLAT_CORNERS),$(CHECKS_PARTS)/flat_skew_$(corner).txt)
 
+# tile views against flat timing
+# A report for the hand-off, so it is not part of make checks. At each
+# corner the top is timed once with the tiles as their Liberty view and once
+# with the tiles flat, and every tile pin's worst slack is compared between
+# the two. The run stops at the first failure and leaves no report.
+VIEW_COMPARE_CORNERS := SS FF
+view_compare_lib_SS := TILE_SLOW_LIB
+view_compare_lib_FF := TILE_FAST_LIB
+VIEW_COMPARE_INPUTS = CHECK_TOP_NETLIST CHECK_TILE_NETLIST CHECK_TOP_SDC SRAM_LIB \
+  $(foreach corner,$(VIEW_COMPARE_CORNERS),$(view_compare_lib_$(corner)) CHECK_TOP_SPEF_$(corner) CHECK_TILE_SPEF_$(corner))
+
+define view_compare_session
+@echo "view-compare: $(2) at $(1)"
+@CORNER=$(1) MODE=$(2) TIMING_CHECKS='$(flat_checks_$(1))' CORNER_LIBS='$(flat_libs_$(1))' SRAM_LIB=$(SRAM_LIB) \
+  TILE_LIB=$($(view_compare_lib_$(1))) TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF_$(1)) \
+  TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF_$(1)) SDC=$(CHECK_TOP_SDC) \
+  OUTPUT=$(CHECKS_WORK)/view_compare_$(2)_$(1).tsv \
+  $(STA) -exit checks/view_compare.tcl > $(CHECKS_WORK)/view_compare_$(2)_$(1).log 2>&1 || \
+  { grep -v '^Warning' $(CHECKS_WORK)/view_compare_$(2)_$(1).log | tail -5; \
+    echo "view-compare: $(2) session at $(1) failed, see $(CHECKS_WORK)/view_compare_$(2)_$(1).log"; exit 1; }
+
+endef
+
+define view_compare_corner
+$(call view_compare_session,$(1),view)
+$(call view_compare_session,$(1),flat)
+@python3 checks/view_compare.py --view $(CHECKS_WORK)/view_compare_view_$(1).tsv \
+  --flat $(CHECKS_WORK)/view_compare_flat_$(1).tsv --output $(CHECKS)/view_compare_$(1).txt > /dev/null
+@echo "view-compare: wrote $(CHECKS)/view_compare_$(1).txt"
+
+endef
+
+.PHONY: view-compare
+view-compare: checks-prepare | $(SLOW_LIBS) $(FAST_LIBS)
+	@rm -f $(CHECKS)/view_compare_*.txt $(CHECKS_WORK)/view_compare_*
+	@missing=0; \
+	for input in $(foreach name,$(VIEW_COMPARE_INPUTS),$(name)=$($(name))); do \
+	  test -f "$${input#*=}" || { echo "view-compare: $${input%%=*} ($${input#*=}) is missing"; missing=1; }; \
+	done; \
+	exit $$missing
+	$(foreach corner,$(VIEW_COMPARE_CORNERS),$(call view_compare_corner,$(corner)))
+
 # self-test
 # Every check must fail on a bad input made from its own good one.
 SELFTEST := build/checks_selftest
