@@ -1,0 +1,102 @@
+Top: SLVT branch, threshold swap, views and sign-off
+====================================================
+
+Run top-13 rebuilt the top from run top-12's scan database (synthesis,
+placement and scan unchanged) on the tile views of run tile-09, with the
+scripts of commit b5315b5 up to the ECO and of commit 1f5460b from the
+threshold swap on. Four threads, detailed routing on twelve. It is the
+first top of the current flow that reached the final stage, the views and
+the sign-off.
+
+Changes
+-------
+
+- The west branch's delay chains (the leaves of the west edge's input
+  registers, fed from the core_clk pin) are built of SLVT buffers. The LVT
+  chains of run top-12 slowed 1.73 times from FF to SS against 1.56 for the
+  mean arrival, which left those leaves 28 ps late at SS after centring,
+  and the input hold repair crowded the pin corner (run top-12).
+- The repairs of the clock stage, the route stage and the ECO leave the
+  nets between the data input pins and their port buffers alone, and the
+  route stage and the ECO read the SDC again on their own parasitics.
+- A threshold swap stage (``flow/top/swap.tcl``) follows the ECO. A cell
+  on a path still missing setup in functional mode takes the next faster
+  flavour of the same outline and pins, while hold stays above 5 ps at
+  both corners. Then a combinational cell with a single load on a path
+  missing hold in shift mode takes the next slower flavour.
+
+Figures
+-------
+
+From the stage logs and summaries::
+
+    cts:  port leaf balance 4: 17 leaves, slow -13.8 to +16.0 ps, fast -14.6 to +13.7 ps, 0 steps
+          [INFO RSZ-0032] Inserted 1294 hold buffers.
+          cts: setup slow 14.1 ps, hold slow 7.0 ps, setup fast 268.1 ps, hold fast 2.2 ps
+    balance: trunk balance at global route: 1 delay buffers
+          port leaf balance at global route 2: 17 leaves, slow -14.6 to +17.8 ps, fast -17.5 to +6.1 ps
+    route: global route balanced: setup slow -15.4 ps, hold slow 13.7 ps, setup fast 269.9 ps, hold fast -31.0 ps
+          [INFO RSZ-0032] Inserted 391 hold buffers.
+          global route repaired: setup slow 13.3 ps, hold slow 35.9 ps, setup fast 269.5 ps, hold fast 27.9 ps
+          routed: setup slow -24.7 ps (tns -211.8), hold slow -16.6 ps, setup fast 291.1 ps,
+                  hold fast -9.3 ps, drc 0, cells 17705, without taps 14665
+    eco:  trim: tiles 33.3 ps after the top's mean at SS, 1 trunk delay buffers out, 20.1 ps
+          trim: port leaves slow -28.5 to +59.8 ps, fast -15.6 to +38.0 ps, 13 steps
+          eco: 1 trunk delay buffers out, 13 port leaf steps, 4 port leaves fed anew
+          after eco: setup slow -5.9 ps, hold slow 21.1 ps, setup fast 297.7 ps, hold fast 13.8 ps, drc 0
+    swap (functional mode):
+          swap: _07886_ AND5x1_ASAP7_75t_R to AND5x1_ASAP7_75t_L, setup
+                u_argmax.u_pair0.data_q_reg[2]/D from -5.9 to 19.1 ps
+          after swap: setup slow 11.5 ps, hold slow 21.1 ps, setup fast 297.7 ps, hold fast 13.6 ps
+    swap (shift mode):
+          before swap: hold slow 0.3 ps, hold fast 14.2 ps
+          swap: wire6125 BUFx6f_ASAP7_75t_L to BUFx6f_ASAP7_75t_R, hold
+                u_apb_bus.req_addr_q_reg[9]/SI from 0.3 to 9.5 ps
+    final: without taps and fill 14678, cell area 54786.7 um2
+
+After routing, the four chain-fed leaves came out 51 to 60 ps after the
+mean at SS and 9 to 15 ps at FF, where the global route had them within
+-15 to +18 ps. The ECO fed all four from the net of a delay buffer of
+another chain that arrives earlier by about their lateness (its estimate
+13 ps); the final database then gives, on the views' extracted
+parasitics (``port_spread_*.txt``)::
+
+    corner SS: mean arrival of the top's 1347 core_clk registers 456.8 ps, window +-45.45 ps
+    east  144 registers,  -19.8 to   -2.8 ps, 0 outside
+    west   66 registers,   -5.2 to  +27.1 ps, 0 outside
+    corner TT: mean arrival 351.8 ps
+    east  144 registers,  -15.5 to   -0.7 ps, 0 outside
+    west   66 registers,   +2.0 to  +19.8 ps, 0 outside
+    corner FF: mean arrival 294.1 ps
+    east  144 registers,  -12.6 to   +2.2 ps, 0 outside
+    west   66 registers,   -5.9 to  +26.3 ps, 0 outside
+
+Counted on the routed database, the first 30 um of the spine channel at
+the clock pin held 247 hold buffers on input paths and 155 on paths
+between registers (268 and 150 in run top-12), but the worst routed path
+was no longer there: it ran from ``u_tile1`` into the argmax, whose setup
+the trunk trim and the swap recovered.
+
+.. image:: img/top13_west_routed.png
+   :width: 100%
+
+Sign-off
+--------
+
+The first whole sign-off (``signoff run signoff/hailar_smd.toml -j 8
+--record``) ran on the final database of the functional swap alone. It
+failed two groups. Slack failed on one shift-mode hold path at SS,
+``scan_in[0]`` to ``u_apb_bus.req_addr_q_reg[9]/SI`` at -1.5 ps (1 of 4,308
+endpoints), which the flow had read at +0.3 ps. Clocks failed only because
+nothing failed under the pending rows for port skew and clock slew any
+more, so those rows were removed. Every other group that had finished
+passed (lock, rebuilt, size, design, structure, equiv, grid, parasitics,
+electrical, placement, crossings, corners, bench, constrained, exceptions,
+sdc, macros, gatesim, routing, power, coverage, rtl, lvs, ir, mutants). The
+run was stopped in drc, and the shift-mode step of the swap stage was added
+for the hold miss.
+
+SIGNOFF_PLACEHOLDER
+
+Not run on this database: the release bars (``signoff run --release``)
+and a reproduction from a clean checkout.
