@@ -195,17 +195,46 @@ runs are named by their plusargs (``test=NAME``) in the top-level testbench.
      - serious
      - The obstructions are cut back to the L, and both abstracts state
        their allowed mirror images.
-     - The abstract written by the top's view stage (not yet on a finished
-       top).
+     - The abstract of run top-13, compared by the sign-off's rebuilt check
+       with the committed views.
    * - 19
      - The west edge's input registers take their clock along the spine back
        from the top region, the top's longest clock wire, so they lie late
        against the mean at every corner and their inputs need about ten hold
        buffers each (run top-11).
      - serious
-     - Open: a branch of their own from the clock pin, which lies beside
-       them.
-     - Run top-11.
+     - Their leaves hang on chains of SLVT delay buffers from the clock pin,
+       which lies beside them, trimmed on the extracted layout.
+     - Run top-13: the west port registers within -5.2 to +27.1 ps of the
+       mean at SS and -5.9 to +26.3 ps at FF (``port_spread_*.txt``).
+   * - 20
+     - A chain of LVT delay buffers slows 1.73 times from FF to SS and the
+       top's mean clock arrival 1.56 times, so a leaf fed through such a
+       chain cannot sit near the mean at both corners. Centred, the west
+       leaves lay 28 ps late at SS, and their inputs' hold buffers crowded
+       the 10 um spine channel at the clock pin until the router detoured
+       their nets to 64 fF (run top-12).
+     - serious
+     - The chain is built of SLVT buffers, which slow 1.64 times.
+     - Run top-13 (setup after routing -24.7 ps against -800 ps).
+   * - 21
+     - Leaves balanced on the global route's parasitics came out of detailed
+       routing up to 45 ps apart from their estimate at SS (the chain-fed
+       leaves 51 to 60 ps after the mean, run top-13), in the other
+       direction than the spine-fed leaves of run top-11.
+     - serious
+     - The ECO judges the leaves on the extracted layout and feeds a late
+       leaf from an earlier delay buffer's net.
+     - Run top-13 and its port spread report.
+   * - 22
+     - The flow repaired and judged hold in functional mode only, where
+       ``scan_in[0]`` counts from ``pclk``. In shift mode it counts from
+       ``core_clk``, and the sign-off found its path to
+       ``u_apb_bus.req_addr_q_reg[9]/SI`` at -1.5 ps at SS.
+     - minor
+     - The swap stage reads the shift mode's constraints after the
+       functional step and slows a single-load cell on each hold miss.
+     - Run top-13's second sign-off.
 
 The budgets that were recomputed and found sound are the widths of the
 interpolator sums, combined samples, scores (40,960 at L = 40 fits 17 bits) and

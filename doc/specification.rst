@@ -572,7 +572,15 @@ stay within 100 ps. ``pclk`` has a small tree in the top region.
 
 The top's port registers hang on clock leaves of their own, one for each group
 of nearby port registers, which are balanced against the mean clock arrival of
-all the top's registers, the reference of the port budgets. The tile's
+all the top's registers, the reference of the port budgets. The west edge's
+input registers sit beside the ``core_clk`` pin, so their leaves take the clock
+from the pin's own net through chains of about 25 SLVT delay buffers instead of
+the spine's return wire, which had left them 50 to 62 ps late (runs top-10 and
+top-11). SLVT buffers slow between FF and SS nearly as the mean arrival does,
+and LVT chains did not (run top-12). The leaves are trimmed once more on the
+extracted layout. As built (run top-13), the port registers lie within -19.8
+to +27.1 ps of the mean at SS, -15.5 to +19.8 ps at TT and -12.6 to +26.3 ps at
+FF, against the window of 45.45 ps. The tile's
 functional inputs have a minimum budget of 60 ps after the tile's mean
 arrival in both modes, because each comes from a top register across the
 spine channel (the earliest changed 129 ps after the tile's mean at FF in
