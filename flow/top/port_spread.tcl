@@ -7,8 +7,8 @@ source flow/top/leaves.tcl
 # clocking). This report gives, for one corner in a session of its own and
 # on the final database's extracted parasitics, each edge's port registers:
 # how many, the earliest and the latest arrival against that mean, and how
-# many lie outside the window. It is a report of the build, not a check:
-# the sign-off judges the port skew.
+# many lie outside the window, and the worst clock slew at a clock pin. It
+# is a report of the build, not a check: the sign-off judges both.
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env(CORNER_LIBS) {
     read_liberty $lib
@@ -94,5 +94,19 @@ foreach edge [lsort [dict keys $edges]] {
         $outside [lindex $earliest 0] [lindex $latest 0]]
 }
 puts $report [format "all   worst %.1f ps from the mean, %d outside the window" [expr {$worst * 1e12}] $outside_all]
+
+# worst clock slew at a register's or a macro's clock pin
+set slew_worst 0
+set slew_pin ""
+foreach pin [all_registers -clock_pins] {
+    foreach kind {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $kind]
+        if {$slew > $slew_worst} {
+            set slew_worst $slew
+            set slew_pin [get_full_name $pin]
+        }
+    }
+}
+puts $report [format "clock slew: worst %.1f ps at %s" $slew_worst $slew_pin]
 close $report
 puts [exec cat $::env(OUT_DIR)/port_spread_$::env(CORNER).txt]
