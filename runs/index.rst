@@ -218,6 +218,17 @@ them has run.
      - 0
      -
      - 14,485 own without taps, routed
+   * - top-13
+     - scripts of b5315b5 to the ECO, 1f5460b from the swap; tile-09 views
+     - top, SLVT west branch, threshold swap
+     - ECO, swap, GDS, views, whole sign-off (PASS)
+     - +11.5 (sign-off)
+     - 0
+     - +7.8 (shift SS, sign-off)
+     - 0
+     - 0
+     - 1,786 own cells (sign-off)
+     - 14,668 own, final
 
 Records: tile-01-first-placement, tile-02-template-length,
 tile-03-l40-placement, top-01-first-placement, tile-04-route-trial,
@@ -225,4 +236,4 @@ tile-05-outline-and-enable, tile-06-routed, tile-07-eco, tile-08-clean-rebuild, 
 top-03-scan, top-04-clock-tree, top-05-route-proveout, top-06-final-outline,
 top-07-clock-tree-final-outline, top-08-route-final-views, top-09-grid-slew-ports,
 top-10-clock-trim, tile-09-budgets-reset-gates, top-11-port-leaves,
-top-12-west-branch. Whole sign-off figures are in signoff.csv.
+top-12-west-branch, top-13-slvt-branch. Whole sign-off figures are in signoff.csv.

@@ -96,7 +96,51 @@ sdc, macros, gatesim, routing, power, coverage, rtl, lvs, ir, mutants). The
 run was stopped in drc, and the shift-mode step of the swap stage was added
 for the hold miss.
 
-SIGNOFF_PLACEHOLDER
+The second whole sign-off (same command, 59 minutes at -j 8 beside the
+project's checks) ran on the final database with both swaps, at commit
+083af21, and gave SIGNOFF PASS: 30 checks passed, and frozen, antenna,
+faults and record had nothing to judge. Its figures (``runs/signoff.csv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run top-10
+     - This run
+   * - Setup at SS (functional)
+     - +27.8 ps
+     - +11.5 ps
+   * - Hold (worst of both modes and corners)
+     - +4.4 ps at FF
+     - +7.8 ps (shift mode at SS; functional +19.4 ps at SS, +13.9 ps at FF)
+   * - Port skew
+     - 49.5 ps (fail)
+     - 27.1 ps
+   * - Clock slew at TT
+     - 78.9 ps (fail)
+     - 23.7 ps
+   * - Static IR drop
+     - 2.23%
+     - 2.24%
+   * - Power on the workload at TT
+     - 114.99 mW
+     - 114.57 mW
+   * - Engine bounding box
+     - 102,751 um2
+     - 102,751 um2
+   * - Top's own placed cells
+     - not recorded by that run's sign-off
+     - 14,668
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0
+
+``make checks`` on the same databases passed every group: flat setup at SS
++11.5 ps, flat hold +25.2 ps at SS and +9.6 ps at FF, flat skew 74.7 ps at
+SS and 68.1 ps at FF over 17,811 flops, the four-state benches of both
+levels' RTL, synthesized and final netlists, the reset-fold check, both
+floorplans, the SLVT share (9.6% at the top), the scan chains and their
+shift, and the clock-gate checks.
 
 Not run on this database: the release bars (``signoff run --release``)
 and a reproduction from a clean checkout.

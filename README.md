@@ -15,77 +15,67 @@ The engine is two hardened levels: the tile `smd_tile`, placed eight times
 decision, seed engine, delay buffer and APB registers. The specification,
 interface and integration notes are in `doc/`.
 
-![Routed top, run top-10](runs/img/top_final.png)
+![Routed top, run top-13](runs/img/top_final.png)
 
 Status
 ------
 
-The engine is not signed off, and release 1.0 has not been made. The RTL is
-frozen at commit 3735969.
+Both levels give SIGNOFF PASS in their whole sign-off runs with `--record`:
+the tile in run tile-09 (sign-off repeated at commit ba5e2a0 with the same
+figures) and the top in run top-13 (views and sign-off at commit 083af21),
+both within their outline goals. `make checks` passes on run top-13's final
+databases (flat timing, flat skew, four-state and reset-fold at both levels,
+floorplans, SLVT share, scan chains and shift, clock gates). Release 1.0 has
+not been made. The RTL is frozen at commit 3735969.
 
-- The tile gives SIGNOFF PASS in its whole sign-off run (run tile-09,
-  scripts of commit 0250c45), within its outline goal.
-- The top's last complete build is run top-10 (scripts of commit 4c18299),
-  on the tile views of run tile-08. Its whole sign-off failed on clocks
-  alone (port skew and one leaf's clock slew). Run top-11, on the views of
-  tile-09 with port registers on clock leaves of their own, was stopped
-  after routing, which missed setup by 960 ps on the west edge's inputs
-  (`runs/top-11-port-leaves.rst`). The flow of this commit therefore does
-  not yet close the top, and the top's committed views are not yet built.
-- The project's own checks on run top-10 failed flat timing and four-state.
-  Their causes are fixed in the scripts of this commit (tile views with
-  derated tables, no delay cell behind a tile input, reset gates in
-  synthesis), but not yet measured on a finished top.
-
-Figures name their run. Tile figures are from the sign-off of run tile-09
-(`runs/signoff.csv`), top figures from the sign-off of run top-10 and
+Figures name their run. Tile figures are from the sign-off of run tile-09,
+top figures from the sign-off of run top-13 (`runs/signoff.csv`) and
 `make checks` on it, function figures from `make test` on the frozen RTL.
 Timing is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with
 5% derates and 25 ps (setup) and 8 ps (hold) of uncertainty.
 
 | Target | Required | Measured | State |
 |---|---|---|---|
-| Core clock | 1.1 GHz (0.909 ns) | tile +16.3 ps (tile-09); top +27.8 ps on tile-08 views (top-10) | tile met; top open |
-| Hold | no violation at SS and FF | tile +9.6 ps (tile-09); top +4.4 ps at FF (top-10) | tile met; top open |
+| Core clock | 1.1 GHz (0.909 ns) | tile +16.3 ps (tile-09); top +11.5 ps (top-13); flat +11.5 ps (top-13) | met |
+| Hold | no violation at SS and FF | tile +9.6 ps (tile-09); top +7.8 (shift mode at SS) ps (top-13); flat +9.6 ps at FF (top-13) | met |
 | Sync latency | within 19 cycles | 17 cycles | met in simulation |
 | Throughput | 8 samples a cycle | 8.0 | met in simulation |
 | Bit-exact outputs | equal to the reference model | 11 top and 8 tile runs, and gate-level runs | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30/30 and 18/20 (tile-09 sign-off), top 29/30 and 18/20 (function checks on the benches of commit 173316c) | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile 30/30 and 18/20 (tile-09 sign-off), top 29/30 and 18/20 (top-13 sign-off) | met |
 | Clock gating | gates closed when idle | 16 gates checked in every bench run by `make gating` (commit 173316c); on the workload 78.6% of the tile's and 83.2% of the top's gate cycles are gated | met in simulation |
-| Coverage | 90% of lines and branches | tile 100% and 100% (tile-09 sign-off), top 99.8% and 98.5% (commit 173316c) | met |
-| Engine size | about 225,000 cells | 8 x 25,603 (tile-09) + 12,715 at the top (top-10) = 217,539 | met |
-| Outline | tile at most 6,350 um2, engine box at most 104,000 um2 | tile 6,274 um2 (tile-09), engine 102,751 um2 (top-10) | met |
+| Coverage | 90% of lines and branches | tile 100% and 100% (tile-09 sign-off), top 99.8% and 98.5% (top-13 sign-off) | met |
+| Engine size | about 225,000 cells | 8 x 25,603 (tile-09) + 14,668 at the top (top-13) = 219,492 | met |
+| Outline | tile at most 6,350 um2, engine box at most 104,000 um2 | tile 6,274 um2 (tile-09), engine 102,751 um2 (top-13) | met |
 | Tile utilization | 58% | 57.4% placed, 59.1% routed (tile-09) | met |
-| SLVT share | at most 32% of cells | tile 8.9% (tile-09), top 8.8% (top-10) | met |
-| Scan | four chains a tile and four in the top | traced and shifted on the final netlists (top-10) | met |
-| Core skew | within 100 ps | flat 89.1 ps at SS (top-10) | met |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.26% (tile-09); top VSS 2.23% (top-10) | met |
-| Port skew | within 45.45 ps of the mean | tile 11.1 ps (tile-09); top 49.5 ps at SS, 46.9 at FF (top-10) | top open |
-| Clock slew | at most 60 ps at TT | tile 27.8 ps (tile-09); top 78.9 ps (top-10) | top open |
+| SLVT share | at most 32% of cells | tile 8.9% (tile-09), top 9.6% (top-13) | met |
+| Scan | four chains a tile and four in the top | traced and shifted on the final netlists (top-13) | met |
+| Core skew | within 100 ps | flat 74.7 ps at SS, 68.1 ps at FF (top-13) | met |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.26% (tile-09); top 2.24% (top-13) | met |
+| Port skew | within 45.45 ps of the mean | tile 11.1 ps (tile-09); top 27.1 ps (top-13; by edge and corner in `port_spread_*.txt`: 27.1 ps at SS, 19.8 at TT, 26.3 at FF) | met |
+| Clock slew | at most 60 ps at TT | tile 27.8 ps (tile-09); top 23.7 ps (top-13) | met |
+| Power on the workload | reported | tile 11.22 mW (tile-09); engine 114.57 mW at TT (top-13) | reported |
 
 What is open
 ------------
 
 Each item is listed in `signoff/pending` with its figure, cause and the
-attempts made, and explained in the run records.
+attempts made, or explained in the run records.
 
-- Top port skew: the west edge's input registers lie late against the
-  top's mean (49.5 ps at SS in top-10, 62 ps at FF routed in top-11), because
-  their clock returns along the spine. A branch from the clock pin is in the
-  clock stage since commit 417dbc0, tried to global route only.
-- Top setup at routing in the current flow (top-11): hold repair on those
-  late inputs strings about ten buffers on each input.
-- Top clock slew at TT, 78.9 ps on the winner gate's leaf (top-10); long
-  leaves are split since top-11, not yet measured after routing.
-- Flat timing and four-state at the top: causes fixed, not yet measured on a
-  finished top.
-- The router's DRT-1231 on pins entered at a worker edge (a tool item): both
-  ECOs take those wires off before routing, and keep a retry.
+- Release 1.0: `signoff run --release` at both levels on the release
+  commit, a reproduction of the figures by `make signoff` from a clean
+  checkout with an empty build folder, and the release notes.
+- The router's DRT-1231 on pins entered at a worker edge, a tool item. An
+  incremental route of run top-10's routed database with no edit still stops
+  on it. Both ECOs take those wires off before routing, and keep a retry.
 - The tile's pipeline-gate mutant survives the sign-off's mutant check,
   which cannot see inside the design; the project's clock-gate check
   catches it.
-- Release 1.0 (`signoff run --release` at both levels and a reproduction of
-  the figures from a clean checkout) waits for the top's closure.
+- The top's flow reaches closure only with its last touches on the
+  extracted layout: after detailed routing, run top-13 missed setup by
+  24.7 ps and its chain-fed port leaves lay up to 60 ps after the mean at
+  SS, which the ECO's trim and one threshold swap recovered
+  (`runs/top-13-slvt-branch.rst`). Balancing the clock on routed clock nets
+  was not tried.
 
 Tools and use
 -------------
