@@ -10,8 +10,12 @@ interface*. This document gives what is needed to place, connect, time and
 test the block.
 
 Figures come from the runs named beside them, on the RTL of commit 3735969.
-The top's are from run top-10 and the tile's from run tile-08, the latest
-complete runs of each level. The engine is not signed off (see Open items).
+The top's are from run top-13, built on the tile views of run tile-09, and
+the tile's from run tile-09. These are the latest complete runs of each
+level. The whole sign-off gives SIGNOFF PASS at both levels, for the top on
+run top-13 and for the tile on run tile-09, and the project's own checks pass
+on run top-13. Release 1.0, with its reproduction of these figures by one
+``make signoff`` from a clean checkout, has not been made (see Open items).
 
 Outline and orientation
 -----------------------
@@ -26,27 +30,27 @@ The block is an L. Its bounding box and notch are those of the final layout.
      - Run
    * - Bounding box
      - 506.736 x 202.770 um (2.499:1)
-     - top-10
+     - top-13
    * - Notch at the northeast corner
      - 202.608 x 101.520 um from (304.128, 101.250) um to the corner, 40.0%
        of the width and 50.1% of the height
-     - top-10
+     - top-13
    * - Area of the L
      - 102,751 um2
-     - top-10
+     - top-13
    * - Tiles
      - eight of 66.582 x 94.230 um in four columns of two, with a spine
        channel of 9.99 um between the rows and column channels of 8.15 um
-     - tile-08, top-10
+     - tile-09, top-13
    * - SRAMs
      - two of 16.72 x 84 um in the region under the notch
-     - top-10
+     - top-13
 
 The notch belongs to the servo demodulator. Its two edges carry no pins, and
-the final DEF of run top-10 has no cell, wire or supply strap of the engine
-inside it. The abstract of run top-10 still covers it with obstructions. The
-view stage now cuts them back to the L and states the allowed mirror images
-(``SYMMETRY X Y``), which takes effect with the next finished top.
+the final database of run top-13 has no cell, wire or supply shape of the
+engine inside it. The abstract of run top-13 obstructs the L only, on every
+layer, so the notch is free for the demodulator's own cells and routing, and
+it states the allowed mirror images (``SYMMETRY X Y``).
 
 Each engine may be placed in R0, MY, MX or R180. Rotations by 90 degrees are
 not allowed, because the pins and the supply mesh of the block follow the
@@ -122,7 +126,7 @@ corner.
      - y 96.444 to 106.284, at the mouth of the spine channel, with
        ``core_clk`` at 101.292
      - 0.144 to 0.192
-     - top-10
+     - top-13
    * - East
      - ``dly_sample``, ``dly_agc``, ``dly_erasure``, ``dly_valid``,
        ``seed_dc_a``, ``seed_dc_b``, ``seed_freq``, ``seed_gain_a``,
@@ -132,7 +136,7 @@ corner.
      - 144
      - y 2.508 to 98.748, below the notch
      - 0.672 to 0.720
-     - top-10
+     - top-13
    * - South
      - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``,
        ``pwdata``, ``prdata``, ``pready``, ``pslverr``, ``scan_en``,
@@ -141,14 +145,14 @@ corner.
      - 92
      - x 302.076 to 503.484, under the notch
      - 2.208 to 2.256
-     - top-10
+     - top-13
    * - M9 landings
      - ``VDD``, ``VSS`` (see Power)
      - M9
      - 22 and 22
      - over the whole L
      -
-     - top-10
+     - top-13
 
 Buses run from bit 0 upwards.
 
@@ -190,35 +194,60 @@ that mean counts against the adjacent block's side of the budget.
    :header-rows: 1
 
    * - Corner
-     - ``core_clk``, mean over the top's registers (ps)
-     - ``core_clk``, port registers, earliest to latest (ps)
-     - ``pclk``, mean (ps)
+     - ``core_clk``, mean over the top's 1,347 registers (ps)
+     - ``core_clk``, 66 west input registers, earliest to latest (ps)
+     - ``core_clk``, 144 east output registers, earliest to latest (ps)
+     - ``pclk``, mean over its 88 registers (ps)
      - Run
    * - SS (0.63 V, 100 C)
-     - 468.2
-     - 475.5 to 517.7
+     - 456.8
+     - 451.6 to 483.9
+     - 437.1 to 454.0
      - 482.6
-     - top-10
+     - top-13
    * - TT (0.70 V, 25 C)
-     - 361.6
-     - 371.9 to 407.6
      - 351.8
-     - top-10
+     - 353.8 to 371.6
+     - 336.2 to 351.1
+     - 351.7
+     - top-13
    * - FF (0.77 V, 0 C)
-     - 302.7
-     - 309.1 to 349.6
-     - 275.3
-     - top-10
+     - 294.1
+     - 288.2 to 320.4
+     - 281.5 to 296.3
+     - 275.0
+     - top-13
 
-The means are the sign-off's, each arrival taken midway between its early
-and late value with the 5% derates. The port registers' range was measured
-with OpenSTA on the final netlist and parasitics of the same run, over the
-210 registers on the functional ports. The Liberty views count their setup,
-hold and clock-to-output arcs from the ``core_clk`` pin and include this
-delay. At SS, for example, the west inputs must hold up to 290.1 ps after
-the pin's edge, and ``sync_found`` leaves 647.6 ps after it into 2.9 fF. The
-views also carry the tree's earliest and latest paths on both clock pins,
-but the SoC's tree should be balanced to the means above.
+These arrivals were measured with OpenSTA on the final netlist of run
+top-13, with the tiles as their Liberty views of run tile-09 and the SRAMs
+as the kit's view, the parasitics of the same corner and the function-mode
+constraints, one corner in each session. Each arrival is taken midway
+between its early and late value with the 5% derates, as the sign-off does,
+and the means leave out the tiles' and the SRAMs' clock pins. The means
+equal the sign-off's of run top-13 to 0.1 ps, and its port skew check finds
+every port register within 27.1 ps of the mean at SS, 19.8 ps at TT and
+26.3 ps at FF, against 45.45 ps.
+
+The arrivals count from the input of the stand-in driver at the pin (see
+below). With an ideal edge at the pin instead, the ``core_clk`` mean is
+417.8, 328.9 and 278.9 ps at SS, TT and FF. The Liberty views count their
+setup, hold and clock-to-output arcs from the ``core_clk`` pin with such an
+ideal edge, and they include the tree's delay but no derate and no clock
+uncertainty, so the SoC's analysis must apply its own. At SS, for example,
+the west inputs must hold up to 333.9 ps after the pin's edge
+(``in_sample[5]``), and ``sync_found`` changes 648.3 ps (falling) to
+658.9 ps (rising) after it into 2.9 fF. The views also carry the tree's
+earliest and latest paths on both clock pins, but the SoC's tree should be
+balanced to the means above.
+
+The SS view of run top-13 was compared with OpenSTA on the same netlist and
+parasitics, without the driver, derates and uncertainty, and with 2.9 fF on
+every output. The hold of ``in_sample[0]`` agrees (332.5 ps), and no other
+input was compared. Every clock-to-output arc of the view is earlier than
+the analysis: by 1.0 to 1.8 ps on ``dly_*`` and ``seed_*``, by 9.5 ps on
+``sync_found`` (658.9 against 668.4 ps) and by up to 37.0 ps on
+``prdata``. The SoC should add these amounts to the view's output delays.
+The APB outputs keep more than 5 ns of slack in any case.
 
 ``pclk`` has no phase relation to ``core_clk`` in function mode. The APB
 bridge passes every request and acknowledge through two-flop synchronizers,
@@ -234,7 +263,8 @@ time.
 The sign-off times the block with a ``BUFx4_ASAP7_75t_R`` driving every
 input, clocks included, and 4 fF on every output. The Liberty views are
 written without the driver, so the SoC's own driver counts in its analysis.
-``core_clk`` presents 18.3 fF and ``pclk`` 3.5 fF in the SS view.
+``core_clk`` presents 20.9 fF and ``pclk`` 3.3 fF in the SS view of run
+top-13.
 
 Resets
 ------
@@ -314,51 +344,51 @@ on ``pclk``).
      - ``core_clk``
      - ADC capture
      - input 320 ps, 0 ps
-     - 130.7 ps
-     - 19.5 ps
-     - top-10
+     - 220.7 ps
+     - 13.9 ps
+     - top-13
    * - ``dly_*``, ``seed_*``
      - ``core_clk``
      - equalizer, timing loop
      - output 365 ps, 0 ps
-     - 282.5 ps
-     - 44.1 ps
-     - top-10
+     - 279.5 ps
+     - 24.8 ps
+     - top-13
    * - ``sync_found``
      - ``core_clk``
      - formatter, across the die
      - output 455 ps, 0 ps
-     - 200.5 ps
-     - 110.6 ps
-     - top-10
+     - 175.1 ps
+     - 104.5 ps
+     - top-13
    * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``
      - ``pclk``
      - APB
      - input 4.0 ns, 0 ns
-     - 5,236.1 ps
-     - 13.7 ps
-     - top-10
+     - 5,270.3 ps
+     - 21.8 ps
+     - top-13
    * - ``prdata``, ``pready``, ``pslverr``
      - ``pclk``
      - APB
      - output 4.0 ns, 0 ns
-     - 5,406.3 ps
-     - 73.9 ps
-     - top-10
+     - 5,436.5 ps
+     - 62.0 ps
+     - top-13
    * - ``scan_in``, function mode
      - ``pclk`` for bit 0, ``core_clk`` for the others
      - test
      - input 4.0 ns for bit 0 and 320 ps for the others, 0 ps
-     - 284.8 ps
-     - 12.5 ps
-     - top-10
+     - 269.9 ps
+     - 16.9 ps
+     - top-13
    * - every port except the clocks and resets
      - its clock
      - tester
      - input and output 4.0 ns, 0 ns (shift mode)
-     - 4,667.8 ps (whole design)
-     - 4.4 ps (whole design)
-     - top-10
+     - 4,618.3 ps (whole design)
+     - 13.9 ps (whole design), 7.8 ps at SS
+     - top-13
    * - ``core_rst_n``, ``presetn``
      - none
      - reset sources
@@ -368,7 +398,8 @@ on ``pclk``).
      -
 
 The port slacks in function mode were measured with OpenSTA on the final
-netlist and parasitics of run top-10 and the function-mode constraints. The
+netlist and parasitics of run top-13 and the function-mode constraints, with
+the reference registers that the sign-off chose at SS and at FF. The
 shift-mode figures are the sign-off's. ``scan_en`` is held low in function
 mode and high in shift mode by case analysis, and ``scan_out`` is gated to 0
 while ``scan_en`` is low.
@@ -398,12 +429,12 @@ along its strap.
      - 22
      - 34.026 to 484.026, every 50
      - 48.48, 98.48 and 148.48 up to x = 284.026, 48.48 beyond it
-     - top-10
+     - top-13
    * - ``VSS``
      - 22
      - 21.526 to 471.526, every 50
      - 35.98, 85.98 and 135.98 up to x = 271.526, 35.98 beyond it
-     - top-10
+     - top-13
 
 A ``VDD`` landing sits over the west SRAM and a ``VSS`` landing over the
 east one. The 3% static IR-drop limit of each rail is split between the
@@ -422,26 +453,26 @@ the assumed 6 mW each, and the sum adds the worst points of the two levels.
      - Run
    * - Tile, from its M6 pins
      - 0.5%
-     - 0.30% (2.09 mV)
-     - 0.25% (1.75 mV)
-     - tile-08
+     - 0.26% (1.79 mV)
+     - 0.24% (1.71 mV)
+     - tile-09
    * - Top, from the landings to the tile pins
      - 2.5%
-     - 1.92% (13.5 mV, at ``u_tile2``)
-     - 2.23% (15.6 mV, at ``u_dlybuf.u_sram0.u_ram``)
-     - top-10
+     - 1.91% (13.4 mV, at ``u_tile2``)
+     - 2.24% (15.7 mV, at ``u_dlybuf.u_sram0.u_ram``)
+     - top-13
    * - Sum
      - 3%
-     - 2.22%
+     - 2.17%
      - 2.48%
-     - tile-08, top-10
+     - tile-09, top-13
 
-The engine draws 114.99 mW at TT (0.7 V, 25 C) in run top-10. The activity
-comes from the top testbench's run ``test=workload`` in function mode with
-``core_clk`` at 0.909 ns and ``pclk`` at 10 ns, over 19.87 us (2,285 nJ).
-That run reads nine sectors of 1,800 to 2,000 slots with both readers
-combined (COMBINE 0), WINDOW_K 6, DELAY 300 and about 1% of the words in the
-reads invalid, and the delay buffer runs throughout. The simulation has no
+The engine draws 114.57 mW at TT (0.7 V, 25 C) in the sign-off of run
+top-13. The activity comes from the top testbench's run ``test=workload`` in
+function mode with ``core_clk`` at 0.909 ns and ``pclk`` at 10 ns, over
+19.87 us (2,277 nJ). That run reads nine sectors of 1,800 to 2,000 slots
+with both readers combined (COMBINE 0), WINDOW_K 6, DELAY 300 and about 1%
+of the words in the reads invalid, and the delay buffer runs throughout. The simulation has no
 cell delays, so glitch power is left out. The figure is an estimate, because
 the SRAMs' share rests on their typical view and the assumed figure.
 
@@ -453,25 +484,25 @@ the SRAMs' share rests on their typical view and the assumed figure.
      - Basis
      - Run
    * - Eight tiles
-     - 90.40
-     - 11.30 mW each, the tile's figure on its own workload run
-     - tile-08
+     - 89.77
+     - 11.22 mW each, the tile's figure on its own workload run
+     - tile-09
    * - Two SRAMs, assumed
      - 12.00
      - 6 mW each
-     - top-10
+     - top-13
    * - Two SRAMs, Liberty
-     - 6.26
-     - internal and leakage power of the typical view on the workload
-     - top-10
+     - 6.25
+     - the typical view's own power on the workload
+     - top-13
    * - Top's own cells
-     - 6.33
-     - of which 2.59 mW in the clock network
-     - top-10
+     - 6.54
+     - of which 2.82 mW in the clock network
+     - top-13
    * - Engine
-     - 114.99
+     - 114.57
      -
-     - top-10
+     - top-13
 
 SRAM macro
 ----------
@@ -510,8 +541,8 @@ Because the timing view is typical only, both modes' constraints put a
 derate of 10% early and late on the macro's own cell delays, twice the 5% of
 the cells that are timed at their corner. The Liberty's access time is a
 flat 218 ps. With the derate, the read path into the buffer's read register
-keeps 472.0 ps of setup slack at SS, and the write data keep 11.3 ps of hold
-slack at FF (run top-10, OpenSTA on the final netlist and parasitics). Every
+keeps 463.7 ps of setup slack at SS, and the write data keep 23.7 ps of hold
+slack at FF (run top-13, OpenSTA on the final netlist and parasitics). Every
 figure that rests on the macro (timing through it, power and IR drop) is an
 estimate until a memory with views at each corner and a layout replaces it.
 A replacement needs the pins and footprint of the kit's macro and a read
@@ -543,39 +574,39 @@ at 0 in function mode. The lengths come from ``chains.tsv`` of both levels.
      - 4,467
      - ``pclk``, then ``core_clk``
      - inverted
-     - top-10, tile-08
+     - top-13, tile-09
    * - 1
      - 356
      - 515
      - 4,476
      - ``core_clk``
      - as shifted in
-     - top-10, tile-08
+     - top-13, tile-09
    * - 2
      - 355
      - 514
      - 4,467
      - ``core_clk``
      - inverted
-     - top-10, tile-08
+     - top-13, tile-09
    * - 3
      - 356
      - 515
      - 4,476
      - ``core_clk``
      - as shifted in
-     - top-10, tile-08
+     - top-13, tile-09
 
 The scan flop ``SDFH`` has only a QN output, so every flop inverts the
 chain's data, and a chain of odd length delivers it inverted. The engine has
 1,422 scan flops in the top and 2,058 in each tile. The twelve flops of the
 six two-flop synchronizers in the top are plain flops outside the chains.
-One lockup latch, ``scan_lockup0`` (``DLLx1_ASAP7_75t_L`` on ``pclk``, open
+One lockup latch, ``scan_lockup0`` (``DLLx3_ASAP7_75t_L`` on ``pclk``, open
 while ``pclk`` is low), sits where chain 0 passes from its ``pclk`` flops to
 its ``core_clk`` flops, and no chain ends on a synchronizer's first stage.
-``make checks`` traced all four chains on the final databases of both levels
-and shifted a pattern through the final netlists at these lengths and
-polarities.
+``make checks`` traced all four chains on the final databases of runs
+top-13 and tile-09 and shifted a pattern through their final netlists at
+these lengths and polarities.
 
 The shift mode is set by ``scan_en`` held high, which makes every scan flop
 take SI and opens every clock gate. Its constraints run both clocks at 10 ns
@@ -584,8 +615,8 @@ way, 40% of the period. The resets stay asynchronous. The bridge's crossings
 lose their hold check, as in function mode, while chain 0's crossing through
 the lockup latch keeps both checks. The tile's shift constraints give its
 ports 40% of the period in the same way. The shift simulation holds both
-resets high and every functional input at 0. Run top-10's shift mode has
-+4,667.8 ps of setup slack at SS and +19.0 ps and +4.4 ps of hold slack at
+resets high and every functional input at 0. Run top-13's shift mode has
++4,618.3 ps of setup slack at SS and +7.8 ps and +13.9 ps of hold slack at
 SS and FF.
 
 Capture with both clock pins on one tester clock is timed only as function
@@ -641,6 +672,42 @@ both levels' netlists and parasitics. The kit has one set of extraction
 rules, so the three parasitics files of a level hold the same extraction.
 The SRAM's abstract and Liberty view come from the kit.
 
+Changes since run top-10
+------------------------
+
+The pins, the outline, the budgets and the function are those of run top-10.
+The following changed for the SoC in run top-13.
+
+- The west edge's input registers of ``in_sample``, ``in_agc`` and
+  ``in_erasure`` (64 of the 66) take their clock from a branch at the
+  ``core_clk`` pin: four chains of SLVT delay buffers
+  (``BUFx4f_ASAP7_75t_SL``, 113 in all and 26 in series to each register)
+  that the clock stage sizes against the top's mean. In run top-10 the west
+  input registers took their clock back along the spine, and the latest lay
+  49.5 ps after the mean at SS. The insertion delay of the 64 is now set by
+  that branch alone. Its buffers
+  slow from FF to SS nearly as the mean does (1.64 against 1.56 times, run
+  top-12), so the branch follows the mean over the corners. The registers of
+  ``in_valid`` and ``in_rgate`` stay on leaves of the tree. All 66 lie within
+  -5.9 to +27.1 ps of the mean at every corner. The input budgets still count
+  from the mean, so the ADC capture block keeps its budget and only the
+  figures in the tables change.
+- The mean ``core_clk`` arrival fell from 468.2 to 456.8 ps at SS, from
+  361.6 to 351.8 ps at TT and from 302.7 to 294.1 ps at FF, so the SoC's
+  tree must be balanced to the new means.
+- The sign-off's port skew and clock slew misses of run top-10 are gone. The
+  port registers lie within 27.1 ps of the mean (49.5 ps in run top-10), and
+  the worst clock slew at TT is 23.7 ps (78.9 ps), against limits of
+  45.45 ps and 60 ps.
+- The abstract obstructs the L only and allows the mirror images.
+- A flat analysis with both levels' netlists and parasitics (``make
+  checks`` on run top-13) meets setup by 11.5 ps at SS and hold by 25.2 ps
+  at SS and 9.6 ps at FF, because the tile's views of run tile-09 carry
+  derated tables and the tile has no delay cell behind its inputs.
+- A four-state simulation of the final netlist leaves no control output
+  unknown after reset (``make checks`` on run top-13), so no flop needs a
+  value forced at reset in a gate-level simulation.
+
 Open items
 ----------
 
@@ -653,42 +720,22 @@ README lists the rest. Those that touch integration follow.
    * - Item
      - Effect on integration
      - Run
-   * - The top's sign-off fails on clocks. ``core_clk`` port registers lie up
-       to 49.5 ps from their mean at SS, 46.0 ps at TT and 46.9 ps at FF,
-       against 45.45 ps, and three clock pins at the far end of the winner
-       gate's leaf see 78.9 ps of slew at TT against 60 ps.
-     - The port budgets hold with the slacks above, but the engine is not
-       signed off. The rebuild on the tile views of run tile-09 (run top-11)
-       missed setup after routing and was stopped.
-     - top-10, top-11
-   * - Flat timing across both levels misses setup by 5.5 ps at SS and hold
-       by 2.6 ps at FF (run top-10). The tile's views now carry derated
-       tables and the tile has no delay cell behind its inputs (run tile-09),
-       but no top has been finished on them.
-     - A flat analysis of the SoC may report these paths until the top is
-       rebuilt.
-     - top-10, tile-09
-   * - The four-state simulation of the top's final netlist of run top-10
-       leaves ``u_seed.count_q_reg[3]`` unknown through reset. Synthesis now
-       keeps every synchronous reset in front of D.
-     - A four-state gate-level simulation of the top-10 netlist needs that
-       flop given a known value at reset.
-     - top-10
-   * - The abstract of run top-10 obstructs the whole bounding box on every
-       layer, the notch included.
-     - A placer or router that reads it keeps the servo demodulator out of
-       the notch, until the top's views are written again.
-     - top-10
+   * - Release 1.0 has not been made. The release bars of the sign-off
+       (``signoff run --release``) at both levels and a reproduction of the
+       figures from a clean checkout have not been run.
+     - The hand-off views are those of runs top-13 and tile-09 as built, not
+       those of a release.
+     - top-13, tile-09
    * - The SRAM has no layout and a typical view only.
      - The memory's layout must be merged, and timing, power and IR drop
        through it are estimates.
-     - top-10
+     - top-13
    * - Capture across the two clock domains with one tester clock, and the
        change of ``scan_en``, are not timed.
      - Test patterns must treat captures across the bridge as unknown.
-     - top-10
+     - top-13
    * - The router stops an incremental routing on a pin that a wire enters
-       exactly at a worker edge (DRT-1231). Both ECOs take such wires off
-       before routing and keep a retry.
+       exactly at a worker edge (DRT-1231), a fault of the tool. Both ECOs
+       take such wires off before routing and keep a retry.
      - A rebuild may log the error before it completes.
-     - top-10, tile-09
+     - top-10, tile-09, top-12

@@ -67,6 +67,12 @@ attempts made, or explained in the run records.
 - The router's DRT-1231 on pins entered at a worker edge, a tool item. An
   incremental route of run top-10's routed database with no edit still stops
   on it. Both ECOs take those wires off before routing, and keep a retry.
+- The top's Liberty views give every clock-to-output arc earlier than
+  OpenSTA does on the same database at SS: 1.0 to 1.8 ps on `dly_*` and
+  `seed_*`, 9.5 ps on `sync_found` and up to 37.0 ps on `prdata` (run
+  top-13). The tile's views are rewritten with derated tables from the
+  session's own timing, but the top's views are still those of
+  `write_timing_model`. The integration notes give the amounts to add.
 - The tile's pipeline-gate mutant survives the sign-off's mutant check,
   which cannot see inside the design; the project's clock-gate check
   catches it.
