@@ -135,6 +135,13 @@ faults and record had nothing to judge. Its figures (``runs/signoff.csv``):
      - 0, 0
      - 0, 0
 
+The worst paths of the sign-off's reports (``timing/MODE/CORNER``)::
+
+    setup func SS  +11.5 ps  u_argmax.u_quad0.data_q_reg[6] -> u_argmax.u_final.data_q_reg[0]
+    setup func SS  +19.1 ps  u_tile1 -> u_argmax.u_pair0.data_q_reg[2]  (the swapped AND5x1)
+    hold shift SS   +7.8 ps  scan_in[0] -> u_apb_bus.req_addr_q_reg[9]/SI  (the swapped BUFx6f)
+    hold func FF   +13.9 ps  in_sample[0] -> u_feeder.word_sample_q_reg[0]
+
 ``make checks`` on the same databases passed every group: flat setup at SS
 +11.5 ps, flat hold +25.2 ps at SS and +9.6 ps at FF, flat skew 74.7 ps at
 SS and 68.1 ps at FF over 17,811 flops, the four-state benches of both
