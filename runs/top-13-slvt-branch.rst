@@ -149,5 +149,28 @@ levels' RTL, synthesized and final netlists, the reset-fold check, both
 floorplans, the SLVT share (9.6% at the top), the scan chains and their
 shift, and the clock-gate checks.
 
+Tile views against flat timing
+------------------------------
+
+``make view-compare`` timed run top-13's final netlist once with the tiles as
+their Liberty views of run tile-09 and once with the tiles' own final netlist
+and parasitics, and compared the worst slack through each tile pin
+(``view_compare_SS.txt``, ``view_compare_FF.txt``; view minus flat, positive
+where the view is optimistic)::
+
+    setup at SS   cfg_* +1.3 to +1.5   ctl_* +1.4 to +1.5   res_data -1.9 to -1.2
+                  rst_n +1.4 to +1.5   smp_* +1.1 to +1.5
+    hold at SS    cfg_* -2.0 to -1.8   ctl_* -2.0 to -1.8   res_data +17.7 to +21.5
+                  rst_n -2.0 to -1.9   smp_* -2.0 to -1.9
+    hold at FF    cfg_* -2.1 to -1.7   ctl_* -2.0 to -1.7   res_data +0.7 to +1.2
+                  rst_n -1.9 to -1.8   smp_* -2.0 to -1.7
+
+The views are within 2.1 ps of flat timing everywhere except hold at SS on
+the tile's outputs, where the SS view keeps only the late clock-to-output
+and reads ``res_data`` about 19 ps optimistic. Flat hold at SS passes at
++25.2 ps, but a user of the SS view alone would not see that margin shrink.
+scan_en, scan_in, scan_out and cfg_phase have no timed path in either form.
+On run top-10 the views of run tile-08 had been up to 60.7 ps optimistic.
+
 Not run on this database: the release bars (``signoff run --release``)
 and a reproduction from a clean checkout.

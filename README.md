@@ -73,6 +73,9 @@ attempts made, or explained in the run records.
   top-13). The tile's views are rewritten with derated tables from the
   session's own timing, but the top's views are still those of
   `write_timing_model`. The integration notes give the amounts to add.
+- The tile's SS view reads hold on `res_data` about 19 ps optimistic against
+  flat timing, since it keeps only the late clock-to-output (run top-13,
+  `make view-compare`); elsewhere the tile's views are within 2.1 ps of flat.
 - The tile's pipeline-gate mutant survives the sign-off's mutant check,
   which cannot see inside the design; the project's clock-gate check
   catches it.
