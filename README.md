@@ -63,7 +63,10 @@ attempts made, or explained in the run records.
 
 - Release 1.0: `signoff run --release` at both levels on the release
   commit, a reproduction of the figures by `make signoff` from a clean
-  checkout with an empty build folder, and the release notes.
+  checkout with an empty build folder, and the release notes. A trial of
+  the release bars at the tile (`signoff run signoff/smd_tile.toml --release`
+  on run tile-09's build, at commit 669ba1f) gave SIGNOFF PASS, with the
+  figures of run tile-09; the top's has not been run.
 - The router's DRT-1231 on pins entered at a worker edge, a tool item. An
   incremental route of run top-10's routed database with no edit still stops
   on it. Both ECOs take those wires off before routing, and keep a retry.
