@@ -65,7 +65,7 @@ attempts made, or explained in the run records.
   commit, a reproduction of the figures by `make signoff` from a clean
   checkout with an empty build folder, and the release notes. A trial of
   the release bars at the tile (`signoff run signoff/smd_tile.toml --release`
-  on run tile-09's build, at commit 669ba1f) gave SIGNOFF PASS, with the
+  on run tile-09's build, at commit 5f8ec85) gave SIGNOFF PASS, with the
   figures of run tile-09; the top's has not been run.
 - The router's DRT-1231 on pins entered at a worker edge, a tool item. An
   incremental route of run top-10's routed database with no edit still stops
