@@ -58,18 +58,27 @@ $(eval $(call early_view,FF,$(FAST_LIBS)))
 $(TILE_EARLY)/smd_tile.lef: $(TILE_EARLY)/smd_tile_SS.lib
 
 # sign-off
-# Both levels are rebuilt to GDS and hand-off views, the sign-off runs whole
-# at the tile and then at the top, and the project's own checks follow. Every
-# part runs even when an earlier one fails, and the target fails at the end
-# if any did. SIGNOFF OPEN, where every miss is listed as pending, counts as
-# run.
+# Both levels are rebuilt to GDS and hand-off views, and the sign-off runs
+# whole at each level. The tile's sign-off runs beside the top's flow, and
+# the project's own checks beside the top's sign-off, each sign-off with its
+# output in build/signoff_LEVEL.log, printed when it ends. Every part runs
+# even when an earlier one fails, and the target fails at the end if any
+# did. SIGNOFF OPEN, where every miss is listed as pending, counts as run.
+# SIGNOFF_ARGS passes options to both sign-off runs, such as --release.
+SIGNOFF_ARGS ?=
+TOP_SIGNOFF_JOBS := 11
 .PHONY: signoff
 signoff:
 	@status=0; \
-	$(MAKE) handoff || status=1; \
-	signoff run signoff/smd_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/hailar_smd.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) handoff-tile || status=1; \
+	signoff run signoff/smd_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_smd_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) handoff-top || status=1; \
+	wait $$tile || status=1; \
+	cat build/signoff_smd_tile.log; \
+	signoff run signoff/hailar_smd.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_hailar_smd.log 2>&1 & top=$$!; \
 	$(MAKE) checks || status=1; \
+	wait $$top || status=1; \
+	cat build/signoff_hailar_smd.log; \
 	exit $$status
 
 # pictures for the run records
