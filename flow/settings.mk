@@ -10,7 +10,12 @@ KIT_LEF_DIR := $(PLATFORM_DIR)/lef
 THREADS := 4
 TILE_ROUTE_THREADS := 8
 TOP_ROUTE_THREADS := 12
-YOSYS := yosys
+# Yosys keeps its command history under HOME, and the length of that path
+# alone moved the tile's netlist: 24,605 cells with a home of up to 12
+# characters, 24,546 with one of 13 or 14, and 24,734 with HOME unset (tile
+# synthesis at commit 5f56eab; the top's netlist did not move). Yosys
+# therefore runs with a fixed home.
+YOSYS := HOME=/tmp yosys
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS)
 
 # kit views
