@@ -229,6 +229,17 @@ them has run.
      - 0
      - 1,786 own cells (sign-off)
      - 14,668 own, final
+   * - release-1.0
+     - 5f56eab, clean clone
+     - tile and top, rebuilt from an empty build folder
+     - both levels to GDS and views, release sign-off, project checks
+     - tile +16.3, top +5.8 (sign-off)
+     - 0
+     - tile +9.6, top +6.6 (shift SS) (sign-off)
+     - 0
+     - 0
+     - top 1,801 own cells (sign-off)
+     - tile 25,603; top 14,889 own, final
 
 Records: tile-01-first-placement, tile-02-template-length,
 tile-03-l40-placement, top-01-first-placement, tile-04-route-trial,
@@ -236,4 +247,4 @@ tile-05-outline-and-enable, tile-06-routed, tile-07-eco, tile-08-clean-rebuild, 
 top-03-scan, top-04-clock-tree, top-05-route-proveout, top-06-final-outline,
 top-07-clock-tree-final-outline, top-08-route-final-views, top-09-grid-slew-ports,
 top-10-clock-trim, tile-09-budgets-reset-gates, top-11-port-leaves,
-top-12-west-branch, top-13-slvt-branch. Whole sign-off figures are in signoff.csv.
+top-12-west-branch, top-13-slvt-branch, release-1.0. Whole sign-off figures are in signoff.csv.
