@@ -14,8 +14,10 @@ The top's are from run top-13, built on the tile views of run tile-09, and
 the tile's from run tile-09. These are the latest complete runs of each
 level. The whole sign-off gives SIGNOFF PASS at both levels, for the top on
 run top-13 and for the tile on run tile-09, and the project's own checks pass
-on run top-13. Release 1.0, with its reproduction of these figures by one
-``make signoff`` from a clean checkout, has not been made (see Open items).
+on run top-13. Release 1.0 is commit 5f56eab with the views of these runs
+(*Hailar-SMD release notes*); under the sign-off's release bars both levels
+give SIGNOFF PASS on these builds. A clean rebuild of that commit repeated
+the tile byte for byte but not the top (see Open items).
 
 Outline and orientation
 -----------------------
@@ -720,12 +722,13 @@ README lists the rest. Those that touch integration follow.
    * - Item
      - Effect on integration
      - Run
-   * - Release 1.0 has not been made. The release bars of the sign-off
-       (``signoff run --release``) at both levels and a reproduction of the
-       figures from a clean checkout have not been run.
-     - The hand-off views are those of runs top-13 and tile-09 as built, not
-       those of a release.
-     - top-13, tile-09
+   * - The top's flow does not repeat exactly: a clean rebuild of release
+       1.0 parted from run top-13 at the clock stage's mirroring of cells,
+       and gave other views.
+     - Take the views, GDS and netlists whose sums the committed manifests
+       give (runs tile-09 and top-13). A rebuild of the top gives another
+       layout and other views, to be judged again.
+     - release-1.0
    * - The SRAM has no layout and a typical view only.
      - The memory's layout must be merged, and timing, power and IR drop
        through it are estimates.
