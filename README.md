@@ -20,13 +20,19 @@ interface and integration notes are in `doc/`.
 Status
 ------
 
-Both levels give SIGNOFF PASS in their whole sign-off runs with `--record`:
-the tile in run tile-09 (sign-off repeated at commit ba5e2a0 with the same
-figures) and the top in run top-13 (views and sign-off at commit 083af21),
-both within their outline goals. `make checks` passes on run top-13's final
-databases (flat timing, flat skew, four-state and reset-fold at both levels,
-floorplans, SLVT share, scan chains and shift, clock gates). Release 1.0 has
-not been made. The RTL is frozen at commit 3735969.
+Release 1.0 is commit 5f56eab, with the views of runs tile-09 and top-13
+(`views/`, release notes in `doc/release_notes.rst`). Under the sign-off's
+release bars (`signoff run --release`) both levels give SIGNOFF PASS on the
+builds of those runs at that commit: the tile in the release run, whose clean
+rebuild repeated run tile-09 byte for byte, and the top on run top-13's
+build. The clean rebuild of the top in the release run did not repeat run
+top-13 (`runs/release-1.0.rst`): its clock stage mirrored other cells, and
+its sign-off failed only in the comparison of its views with the committed
+ones, with figures within the record check's 2% (setup +5.8 ps, hold
++6.6 ps). `make checks` passes on run top-13's final databases (flat
+timing, flat skew, four-state and reset-fold at both levels, floorplans,
+SLVT share, scan chains and shift, clock gates) and on the release run's
+rebuild. The RTL is frozen at commit 3735969.
 
 Figures name their run. Tile figures are from the sign-off of run tile-09,
 top figures from the sign-off of run top-13 (`runs/signoff.csv`) and
@@ -61,12 +67,6 @@ What is open
 Each item is listed in `signoff/pending` with its figure, cause and the
 attempts made, or explained in the run records.
 
-- Release 1.0: `signoff run --release` at both levels on the release
-  commit, a reproduction of the figures by `make signoff` from a clean
-  checkout with an empty build folder, and the release notes. A trial of
-  the release bars at the tile (`signoff run signoff/smd_tile.toml --release`
-  on run tile-09's build, at commit 5f8ec85) gave SIGNOFF PASS, with the
-  figures of run tile-09; the top's has not been run.
 - The router's DRT-1231 on pins entered at a worker edge, a tool item. An
   incremental route of run top-10's routed database with no edit still stops
   on it. Both ECOs take those wires off before routing, and keep a retry.
@@ -82,6 +82,17 @@ attempts made, or explained in the run records.
 - The tile's pipeline-gate mutant survives the sign-off's mutant check,
   which cannot see inside the design; the project's clock-gate check
   catches it.
+- Builds repeat only in part. The release run repeated the tile byte for
+  byte, but the top's clock stage mirrored 4,614 cells where run top-13's
+  build mirrored 4,609 from the same placed database (4,606 in a third
+  run), and the top diverged from there (`runs/release-1.0.rst`). A rebuilt
+  top therefore fails the sign-off's comparison of its views with the
+  committed ones (`rebuilt`); the release run's did, and passed every other
+  group. No row in `signoff/pending` covers it, since such a row fails the
+  sign-off of run top-13's build, whose views are committed. The tile's
+  netlist moved with the length of `HOME` alone, which the flow now pins
+  for Yosys; other differences of the environment that move Yosys's heap
+  were not tried.
 - The top's flow reaches closure only with its last touches on the
   extracted layout: after detailed routing, run top-13 missed setup by
   24.7 ps and its chain-fed port leaves lay up to 60 ps after the mean at
@@ -114,9 +125,11 @@ build).
 
     make signoff
 
-builds the hand-off views, runs `signoff` whole at the tile and at the top,
-and then the project's own checks (`make checks`, each seen to fail on a bad
-input by `make checks-selftest`). It takes several hours. Single stages are
+builds the hand-off views and runs `signoff` whole at the tile, beside the
+top's flow, and at the top, beside the project's own checks (`make checks`,
+each seen to fail on a bad input by `make checks-selftest`). From an empty
+build folder it took 264 minutes on 15 threads (release run);
+`SIGNOFF_ARGS=--release` applies the release bars. Single stages are
 `make tile-synth` to `tile-handoff` and `top-synth` to `top-handoff`. Every
 stage runs on the thread counts pinned in `flow/settings.mk` and is redone
 when the content of its inputs changes. `build/` holds every result and is
