@@ -6,10 +6,10 @@ Release 1.0
 
 Release 1.0 is commit 5f56eab, with the hand-off views of runs tile-09 and
 top-13, built from that commit's flow. Its figures are those of runs
-tile-09 and top-13 (``runs/signoff.csv``). The release run
-(run record *Release 1.0: clean rebuild and release sign-off*) built a fresh clone of the commit from an empty
-build folder and judged it with the sign-off's release bars, by ``make
-signoff SIGNOFF_ARGS=--release``.
+tile-09 and top-13 (``runs/signoff.csv``). The release run (run record
+*Release 1.0: clean rebuild and release sign-off*) built a fresh clone of
+the commit from an empty build folder and judged it with the sign-off's
+release bars, by ``make signoff SIGNOFF_ARGS=--release``.
 
 Contents
 ~~~~~~~~
@@ -42,7 +42,10 @@ manifests (``flow/handoff/manifest.tcl``). The GDS and SPEF files carry the
 date on which they were written, so a rebuild that repeats a level gives
 them other sums; the release run's tile files equal these with the dates
 masked. The text views (abstracts, Liberty, SDC) are committed in
-``views/``, and the sign-off compares each build's with them.
+``views/``, and the sign-off compares each build's with them. The GDS,
+netlists and SPEF files are not committed: those of run top-13 lie in the
+build folder where it was made, and a rebuild of the top gives another
+layout (What is open), which needs its own views and sign-off.
 
 ``smd_tile``, run tile-09, commit 34836cc (``views/smd_tile/manifest.tsv``):
 
