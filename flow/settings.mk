@@ -10,13 +10,16 @@ KIT_LEF_DIR := $(PLATFORM_DIR)/lef
 THREADS := 4
 TILE_ROUTE_THREADS := 8
 TOP_ROUTE_THREADS := 12
-# Yosys keeps its command history under HOME, and the length of that path
-# alone moved the tile's netlist: 24,605 cells with a home of up to 12
-# characters, 24,546 with one of 13 or 14, and 24,734 with HOME unset (tile
-# synthesis at commit 5f56eab; the top's netlist did not move). Yosys
-# therefore runs with a fixed home.
-YOSYS := HOME=/tmp yosys
-OPENROAD := openroad -no_init -no_splash -threads $(THREADS)
+
+# tools
+# The tile's netlist followed the caller's environment (24,605 cells in the
+# release build, 24,546 with a longer home, and 24,408 to 25,318 in a bare
+# environment as the locale and make's variables changed), because Yosys
+# breaks ties by heap address. Every tool runs through flow/tool.sh, in a
+# fixed environment.
+YOSYS := flow/tool.sh yosys
+OPENROAD := flow/tool.sh openroad -no_init -no_splash -threads $(THREADS)
+KLAYOUT := flow/tool.sh klayout
 
 # kit views
 VT_LIST := LVT RVT SLVT
@@ -66,10 +69,10 @@ SCAN_SWAP := DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3
 # hash stamps
 # $(call stamp,FILES,TEXT) rewrites the target only when the content of FILES
 # or TEXT changes, so a stage that depends on the stamp reruns on content and
-# not on dates.
+# not on dates. The tools' wrapper counts as an input of every stage.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(1)); echo '$(strip $(2))'; } | sha256sum > $@.new
+	@{ sha256sum $(sort $(1) flow/tool.sh); echo '$(strip $(2))'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

@@ -73,7 +73,6 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
     -max_buffer_percent 10 -repair_tns 100
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 check_supplies

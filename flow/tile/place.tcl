@@ -61,7 +61,6 @@ global_connect
 
 # detailed placement
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_supplies
 check_macros

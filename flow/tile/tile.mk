@@ -53,7 +53,7 @@ $(TILE)/pdn.odb: $(TILE)/pdn.hash
 TILE_PORT_BUFFER := BUFx2_ASAP7_75t_L
 
 $(TILE)/place.hash: $(TILE)/pdn.odb FORCE
-	$(call stamp,$(TILE)/pdn.odb flow/common.tcl flow/scan.tcl flow/tile/place.tcl flow/tile/slices.tcl $(TILE_SDC),\
+	$(call stamp,$(TILE)/pdn.odb flow/common.tcl flow/scan.tcl flow/tile/place.tcl flow/tile/slices.tcl flow/mirror.tcl $(TILE_SDC),\
 	  $(SCAN_SWAP) $(REPAIR_DONT_USE) $(TILE_PORT_BUFFER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(TILE)/placed.odb: $(TILE)/place.hash
@@ -62,6 +62,7 @@ $(TILE)/placed.odb: $(TILE)/place.hash
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
 	  MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  $(OPENROAD) -exit -log $(TILE)/place.log flow/tile/place.tcl
+	@$(TILE_ENV) DATABASE=$@ $(OPENROAD) -exit -log $(TILE)/place_mirror.log flow/mirror.tcl
 
 $(TILE)/chains.tsv: $(TILE)/placed.odb
 
@@ -95,7 +96,7 @@ tile-eco: $(TILE)/eco.odb
 tile-final: $(TILE)/final.gds
 
 $(TILE)/cts.hash: $(TILE)/placed.odb FORCE
-	$(call stamp,$(TILE)/placed.odb flow/common.tcl flow/tile/cts.tcl $(TILE_SDC),\
+	$(call stamp,$(TILE)/placed.odb flow/common.tcl flow/tile/cts.tcl flow/mirror.tcl $(TILE_SDC),\
 	  $(CLOCK_ROOT_BUFFER) $(CLOCK_BUFFERS) $(MIN_CLOCK_LAYER) $(SETUP_MARGIN) $(HOLD_MARGIN) \
 	  $(REPAIR_DONT_USE) $(HOLD_BUFFERS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
@@ -104,6 +105,7 @@ $(TILE)/cts.odb: $(TILE)/cts.hash | $(SLOW_LIBS) $(FAST_LIBS)
 	@$(TILE_ENV) $(TILE_CORNERS_ENV) \
 	  CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) CLOCK_BUFFERS='$(CLOCK_BUFFERS)' \
 	  $(OPENROAD) -exit -log $(TILE)/cts.log flow/tile/cts.tcl
+	@$(TILE_ENV) DATABASE=$@ $(OPENROAD) -exit -log $(TILE)/cts_mirror.log flow/mirror.tcl
 
 # routing
 # The platform's own adjustment of a quarter of every layer's tracks.
@@ -163,7 +165,7 @@ $(TILE)/final.lyt: $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS)
 
 $(TILE)/final.gds: $(TILE)/final.def $(TILE)/final.lyt $(CELL_GDS)
 	@echo klayout $@
-	@klayout -zz -rd design_name=smd_tile -rd in_def=$(TILE)/final.def \
+	@$(KLAYOUT) -zz -rd design_name=smd_tile -rd in_def=$(TILE)/final.def \
 	  -rd in_files='$(CELL_GDS)' -rd tech_file=$(TILE)/final.lyt -rd layer_map= \
 	  -rd seal_file= -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE)/final_gds.log 2>&1 || \
@@ -191,7 +193,7 @@ $(TILE)/smd_tile_%.sdc: constraints/smd_tile_%.sdc
 	cp $< $@
 
 $(TILE)/views.hash: $(TILE)/final.odb FORCE
-	$(call stamp,$(TILE)/final.odb flow/common.tcl flow/tile/views.tcl $(TILE_SDC) $(RCX_RULES))
+	$(call stamp,$(TILE)/final.odb flow/common.tcl flow/views/model.tcl flow/tile/views.tcl $(TILE_SDC) $(RCX_RULES))
 
 define tile_view
 $(TILE)/smd_tile_$(1).lib: $(TILE)/views.hash $(TILE_VIEW_SDC) | $(2)

@@ -474,29 +474,4 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 30
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-check_supplies
-
-# reports
-estimate_parasitics -placement
-set flat [report_flat_latency]
-set figures [report_corners "after repair"]
-report_clocks $::env(OUT_DIR)/cts
-report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} \
-    -format full_clock_expanded > $::env(OUT_DIR)/cts_paths.txt
-foreach corner {slow fast} {
-    report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {fanout cap slew} \
-        -format full_clock_expanded >> $::env(OUT_DIR)/cts_paths.txt
-}
-lassign [count_cells] all logic slvt cell_area tap_area
-set summary [format "%s, cells %d, without taps %d, slvt %.1f%%, cell area %.1f um2" \
-    $figures $all $logic [expr {100.0 * $slvt / $logic}] $cell_area]
-puts "cts: $summary"
-set report [open $::env(OUT_DIR)/cts_summary.txt w]
-puts $report $summary
-puts $report [join $flat \n]
-close $report
-
-write_db $::env(OUT_DIR)/cts.odb
+write_db $::env(OUT_DIR)/cts_unmirrored.odb

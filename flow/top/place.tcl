@@ -222,7 +222,6 @@ global_connect
 
 # detailed placement
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 check_supplies
 check_macros

@@ -72,7 +72,7 @@ TOP_SCAN_PLAIN := *u_sync_*.meta_q_reg* *u_sync_*.q_reg*
 PORT_BUFFER := BUFx2_ASAP7_75t_R
 
 $(TOP)/place.hash: $(TOP)/pdn.odb FORCE
-	$(call stamp,$(TOP)/pdn.odb flow/common.tcl flow/top/place.tcl $(TOP_SDC),\
+	$(call stamp,$(TOP)/pdn.odb flow/common.tcl flow/top/place.tcl flow/mirror.tcl $(TOP_SDC),\
 	  $(SCAN_SWAP) $(TOP_SCAN_PLAIN) $(PORT_BUFFER) $(SLVT_LIMIT_PCT) $(TIE_LOW) $(TIE_HIGH) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_LAYER))
 
 $(TOP)/placed.odb: $(TOP)/place.hash
@@ -81,6 +81,7 @@ $(TOP)/placed.odb: $(TOP)/place.hash
 	  MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
 	  QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -log $(TOP)/place.log flow/top/place.tcl
+	$(TOP_ENV) DATABASE=$@ $(OPENROAD) -exit -log $(TOP)/place_mirror.log flow/mirror.tcl
 
 # shift mode checks
 # The shift constraints are read on the placed and on the stitched
@@ -138,7 +139,7 @@ TOP_CORNERS_TEXT := $(TOP_FAST_LIBS) $(TOP_MIN_ROUTING_LAYER) $(TOP_MAX_ROUTING_
 top-cts: $(TOP)/cts.odb
 
 $(TOP)/cts.hash: $(TOP)/scan.odb FORCE
-	$(call stamp,$(TOP)/scan.odb $(TILE_SLOW_LIB) $(TILE_FAST_LIB) flow/common.tcl flow/top/corners.tcl flow/top/leaves.tcl flow/top/cts.tcl $(TOP_SDC),\
+	$(call stamp,$(TOP)/scan.odb $(TILE_SLOW_LIB) $(TILE_FAST_LIB) flow/common.tcl flow/top/corners.tcl flow/top/leaves.tcl flow/top/cts.tcl flow/top/cts_mirror.tcl $(TOP_SDC),\
 	  $(TOP_CORNERS_TEXT) $(TOP_CLOCK_ROOT_BUFFER) $(TOP_CLOCK_BUFFERS) $(TOP_CLOCK_DELAY_BUFFER) $(TOP_CLOCK_BRANCH_BUFFER))
 
 $(TOP)/cts.odb: $(TOP)/cts.hash | $(SLOW_LIBS) $(FAST_LIBS) $(TOP)/scan_shift.ok
@@ -146,6 +147,7 @@ $(TOP)/cts.odb: $(TOP)/cts.hash | $(SLOW_LIBS) $(FAST_LIBS) $(TOP)/scan_shift.ok
 	  CLOCK_ROOT_BUFFER=$(TOP_CLOCK_ROOT_BUFFER) CLOCK_BUFFERS='$(TOP_CLOCK_BUFFERS)' \
 	  CLOCK_DELAY_BUFFER=$(TOP_CLOCK_DELAY_BUFFER) CLOCK_BRANCH_BUFFER=$(TOP_CLOCK_BRANCH_BUFFER) \
 	  $(OPENROAD) -exit -log $(TOP)/cts.log flow/top/cts.tcl
+	$(TOP_ENV) $(TOP_CORNERS_ENV) $(OPENROAD) -exit -log $(TOP)/cts_mirror.log flow/top/cts_mirror.tcl
 
 # routing
 # Hold is repaired at global route with 30 ps of margin, because the
@@ -230,7 +232,7 @@ $(TOP)/final.lyt: $(KLAYOUT_TECH) $(TECH_LEF) $(CELL_LEFS) $(TILE_LEF) $(SRAM_LE
 	  --output $@ --lef-files $(TECH_LEF) $(CELL_LEFS) $(TILE_LEF) $(SRAM_LEF) --reference-dir $(TOP)
 
 $(TOP)/final.gds: $(TOP)/final.def $(TOP)/final.lyt $(CELL_GDS) $(TILE_GDS)
-	GDS_ALLOW_EMPTY='fakeram_256x128' klayout -zz -rd design_name=hailar_smd -rd in_def=$(TOP)/final.def \
+	GDS_ALLOW_EMPTY='fakeram_256x128' $(KLAYOUT) -zz -rd design_name=hailar_smd -rd in_def=$(TOP)/final.def \
 	  -rd in_files='$(CELL_GDS) $(TILE_GDS)' -rd tech_file=$(TOP)/final.lyt -rd layer_map= \
 	  -rd seal_file= -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/final_gds.log 2>&1 || \
@@ -243,20 +245,20 @@ TOP_VIEWS := $(foreach corner,SS TT FF,$(TOP)/hailar_smd_$(corner).lib)
 top-views: $(TOP_VIEWS) $(TOP)/final.gds
 
 $(TOP)/views.hash: $(TOP)/final.odb FORCE
-	$(call stamp,$(TOP)/final.odb $(TILE_SLOW_LIB) $(TILE_TYPICAL_LIB) $(TILE_FAST_LIB) flow/common.tcl flow/top/views.tcl $(TOP_SDC) $(RCX_RULES),\
+	$(call stamp,$(TOP)/final.odb $(TILE_SLOW_LIB) $(TILE_TYPICAL_LIB) $(TILE_FAST_LIB) flow/common.tcl flow/views/model.tcl flow/top/views.tcl $(TOP_SDC) $(RCX_RULES),\
 	  $(FILL_CELLS) $(TAP_CELL))
 
 TOP_VIEWS_ENV := $(TOP_ENV) RCX_RULES=$(RCX_RULES) FILL_CELLS='$(FILL_CELLS)' TAP_CELL=$(TAP_CELL)
 
-$(TOP)/hailar_smd_SS.lib $(TOP)/hailar_smd.lef $(TOP)/final.v $(TOP)/hailar_smd.sdc &: $(TOP)/views.hash | $(SLOW_LIBS)
+$(TOP)/hailar_smd_SS.lib $(TOP)/hailar_smd_SS_latency.txt $(TOP)/hailar_smd.lef $(TOP)/final.v $(TOP)/hailar_smd.sdc &: $(TOP)/views.hash | $(SLOW_LIBS)
 	$(TOP_VIEWS_ENV) CORNER=SS CORNER_LIBS='$(SLOW_LIBS) $(TILE_SLOW_LIB) $(SRAM_LIB)' \
 	  $(OPENROAD) -exit -log $(TOP)/views_SS.log flow/top/views.tcl
 
-$(TOP)/hailar_smd_TT.lib: $(TOP)/views.hash | $(TT_LIBS)
+$(TOP)/hailar_smd_TT.lib $(TOP)/hailar_smd_TT_latency.txt &: $(TOP)/views.hash | $(TT_LIBS)
 	$(TOP_VIEWS_ENV) CORNER=TT CORNER_LIBS='$(TT_LIBS) $(TILE_TYPICAL_LIB) $(SRAM_LIB)' \
 	  $(OPENROAD) -exit -log $(TOP)/views_TT.log flow/top/views.tcl
 
-$(TOP)/hailar_smd_FF.lib: $(TOP)/views.hash | $(FAST_LIBS)
+$(TOP)/hailar_smd_FF.lib $(TOP)/hailar_smd_FF_latency.txt &: $(TOP)/views.hash | $(FAST_LIBS)
 	$(TOP_VIEWS_ENV) CORNER=FF CORNER_LIBS='$(FAST_LIBS) $(TILE_FAST_LIB) $(SRAM_LIB)' \
 	  $(OPENROAD) -exit -log $(TOP)/views_FF.log flow/top/views.tcl
 

@@ -1,0 +1,75 @@
+#!/bin/sh
+# Yosys and OpenROAD break some ties by heap address, so that the tile's
+# netlist moved with the caller's home, locale and make variables. Every
+# tool therefore runs in a fixed environment that holds only the stage
+# variables below. Address randomization is left on: no stage changed with
+# it on or off.
+set -eu
+
+flow=$(cd "$(dirname "$0")" && pwd)
+root=$(dirname "$flow")
+
+stage_variables="
+ABC_SCRIPT AREA CELL_LEFS CHAINS CHAINS_PER_LEVEL CLOCK_BRANCH_BUFFER
+CLOCK_BUFFERS CLOCK_DELAY_BUFFER CLOCK_ROOT_BUFFER CORNER CORNER_LIBS DAMAGE
+DATABASE DESIGN DONT_USE FAST_LIBS FILL_CELLS FLAT_TABLE FLOP_LIB GDS_ALLOW_EMPTY
+HOLD_BUFFERS HOLD_MARGIN IMAGE INPUT KEEP_TARGET MAX_ROUTING_LAYER
+MIN_CLOCK_LAYER MIN_ROUTING_LAYER MODE NETLIST OUTPUT OUT_DIR PARAMETERS
+PLACE_SITE PLATFORM_DIR PORT_BUFFER QT_QPA_PLATFORM RCX_RULES REPAIR_DONT_USE
+REPORT RESET_MAP RESOLUTION ROUTE_ADJUSTMENT ROUTE_THREADS RTL_FILES
+SCAN_BUFFER SCAN_GATE SCAN_LOCKUP SCAN_PLAIN SCAN_SWAP SDC SETUP_MARGIN
+SKEW_LIMIT_PS SLICES SLOW_LIBS SLVT_LIMIT_PCT SOURCE SPEF SRAM_LIB SRAM_MASTER
+SWAP_ROUNDS SWAP_SIDE SWAP_TARGET SYNTH_BUFFER TAP_CELL TAP_DISTANCE_UM TARGET
+TECH_LEF THREADS TIE_HIGH TIE_HIGH_PORT TIE_LOW TIE_LOW_PORT TILE_DB
+TILE_FAST_LIB TILE_LIB TILE_NETLIST TILE_SLOW_LIB TILE_SPEF TIMING_CHECKS
+TOP_DB TOP_NETLIST TOP_SPEF VIEW_DIR VIEW_LIB VIEW_SDC
+"
+
+if [ $# -lt 1 ]; then
+    echo "usage: flow/tool.sh TOOL ARGUMENT..." >&2
+    exit 2
+fi
+tool=$(command -v "$1") || { echo "flow/tool.sh: $1 not found" >&2; exit 2; }
+shift
+
+# variables the scripts read
+# The flow's and the checks' Tcl, and any script named on the command line,
+# are searched on every call. A variable that is read but not listed above
+# stops the call here, since the tool would not see it.
+scripts=$(find "$root/flow" "$root/checks" -name '*.tcl')
+for argument in "$@"; do
+    case $argument in
+        *.tcl | *.py) [ -f "$argument" ] && scripts="$scripts $argument" ;;
+    esac
+done
+# shellcheck disable=SC2086
+computed=$(grep -lE 'env\(\$|array (get|names) (::)?env|environ\[[^"'\'']|environ\.get\([^"'\'']|getenv\([^"'\'']' \
+    $scripts || true)
+if [ -n "$computed" ]; then
+    echo "flow/tool.sh: an environment variable is read by a computed name in" $computed >&2
+    exit 2
+fi
+# shellcheck disable=SC2086
+read_names=$(grep -hoE 'env\([A-Za-z_0-9]+\)|environ(\.get\(|\[)["'\''][A-Za-z_0-9]+|getenv\(["'\''][A-Za-z_0-9]+' $scripts |
+    sed -E 's/.*[("'\'']([A-Za-z_0-9]+)\)?$/\1/' | sort -u)
+missing=""
+for name in $read_names; do
+    case " $(echo $stage_variables) " in
+        *" $name "*) ;;
+        *) missing="$missing $name" ;;
+    esac
+done
+if [ -n "$missing" ]; then
+    echo "flow/tool.sh: read by the scripts but not passed to the tools:$missing" >&2
+    exit 2
+fi
+
+# fixed environment
+set -- PATH="$(dirname "$tool"):/usr/bin:/bin" HOME=/tmp LANG=C TZ=UTC TMPDIR=/tmp "$tool" "$@"
+for name in $stage_variables; do
+    if eval "[ -n \"\${$name+set}\" ]"; then
+        eval "value=\$$name"
+        set -- "$name=$value" "$@"
+    fi
+done
+exec env -i "$@"
