@@ -121,6 +121,15 @@ proc balance_port_leaves {window} {
     }
 }
 
+# The incremental global router fails on the clock root while it keeps the
+# tree's double-spacing rule. In a rebuild at commit 5aa7101 the first trunk
+# buffer moved the offset the wrong way and the fourth round stopped with
+# GRT-0183 (heap underflow in the 3D maze route of core_clk), although a
+# full global route of that placement routed the net with or without the
+# rule. Without the rule every incremental round routes, so the root net
+# takes default width and spacing.
+[$block findNet core_clk] setNonDefaultRule NULL
+
 set min_layer $::env(MIN_ROUTING_LAYER)
 set max_layer $::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $min_layer-$max_layer -clock $::env(MIN_CLOCK_LAYER)-$max_layer
