@@ -40,7 +40,8 @@ endef
 # all checks
 # Every group runs even after another has failed, and the umbrella fails at
 # the end if any did.
-CHECK_GROUPS := floorplan-checks slvt-share scan-chains four-state reset-fold gating scan-shift "flat-timing flat-skew"
+CHECK_GROUPS := floorplan-checks slvt-share scan-chains four-state reset-fold gating scan-shift "flat-timing flat-skew" \
+  view-compare
 checks:
 	@status=0; \
 	for group in $(CHECK_GROUPS); do \
@@ -171,11 +172,13 @@ flat-timing: flat-sessions
 flat-skew: flat-sessions
 	@checks/collect.sh $(CHECKS)/flat_skew.txt $(foreach corner,$(FLAT_CORNERS),$(CHECKS_PARTS)/flat_skew_$(corner).txt)
 
-# tile views against flat timing
-# A report for the hand-off, so it is not part of make checks. At each
+# views against flat timing
+# At each
 # corner the top is timed once with the tiles as their Liberty view and once
 # with the tiles flat, and every tile pin's worst slack is compared between
-# the two. The run stops at the first failure and leaves no report.
+# the two. The top's own view is then compared at its ports with the top's
+# netlist and parasitics. Any view more than 2 ps optimistic fails, and the
+# run stops at the first failure.
 VIEW_COMPARE_CORNERS := SS FF
 view_compare_lib_SS := TILE_SLOW_LIB
 view_compare_lib_FF := TILE_FAST_LIB
@@ -198,20 +201,61 @@ define view_compare_corner
 $(call view_compare_session,$(1),view)
 $(call view_compare_session,$(1),flat)
 @python3 checks/view_compare.py --view $(CHECKS_WORK)/view_compare_view_$(1).tsv \
-  --flat $(CHECKS_WORK)/view_compare_flat_$(1).tsv --output $(CHECKS)/view_compare_$(1).txt > /dev/null
+  --flat $(CHECKS_WORK)/view_compare_flat_$(1).tsv --output $(CHECKS)/view_compare_$(1).txt > /dev/null || \
+  { grep -s -E '^(miss|view_compare)' $(CHECKS)/view_compare_$(1).txt | head -20; \
+    echo "view-compare: tile views at $(1) fail, see $(CHECKS)/view_compare_$(1).txt"; exit 1; }
 @echo "view-compare: wrote $(CHECKS)/view_compare_$(1).txt"
 
 endef
 
+# the top's ports, at every corner of its views
+TOP_VIEW_CORNERS := SS TT FF
+top_view_libs_SS = $(SLOW_LIBS)
+top_view_libs_TT = $(TT_LIBS)
+top_view_libs_FF = $(FAST_LIBS)
+top_view_tile_SS := TILE_SLOW_LIB
+top_view_tile_TT := TILE_TYPICAL_LIB
+top_view_tile_FF := TILE_FAST_LIB
+CHECK_TOP_SPEF_TT ?= $(TOP)/hailar_smd_TT.spef
+CHECK_TOP_VIEW_SS ?= $(TOP)/hailar_smd_SS.lib
+CHECK_TOP_VIEW_TT ?= $(TOP)/hailar_smd_TT.lib
+CHECK_TOP_VIEW_FF ?= $(TOP)/hailar_smd_FF.lib
+TOP_VIEW_COMPARE_INPUTS = $(foreach corner,$(TOP_VIEW_CORNERS),$(top_view_tile_$(corner)) \
+  CHECK_TOP_SPEF_$(corner) CHECK_TOP_VIEW_$(corner))
+
+define top_view_session
+@echo "view-compare: top ports, $(2) at $(1)"
+@CORNER=$(1) MODE=$(2) CORNER_LIBS='$(top_view_libs_$(1))' SRAM_LIB=$(SRAM_LIB) TILE_LIB=$($(top_view_tile_$(1))) \
+  TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF_$(1)) SDC=$(CHECK_TOP_SDC) VIEW_LIB=$(CHECK_TOP_VIEW_$(1)) \
+  FLAT_TABLE=$(CHECKS_WORK)/top_view_compare_flat_$(1).tsv OUTPUT=$(CHECKS_WORK)/top_view_compare_$(2)_$(1).tsv \
+  $(STA) -exit checks/top_view_compare.tcl > $(CHECKS_WORK)/top_view_compare_$(2)_$(1).log 2>&1 || \
+  { grep -v '^Warning' $(CHECKS_WORK)/top_view_compare_$(2)_$(1).log | tail -5; \
+    echo "view-compare: top $(2) session at $(1) failed, see $(CHECKS_WORK)/top_view_compare_$(2)_$(1).log"; exit 1; }
+
+endef
+
+define top_view_corner
+$(call top_view_session,$(1),flat)
+$(call top_view_session,$(1),view)
+@python3 checks/view_compare.py --ports --view $(CHECKS_WORK)/top_view_compare_view_$(1).tsv \
+  --flat $(CHECKS_WORK)/top_view_compare_flat_$(1).tsv --output $(CHECKS)/top_view_compare_$(1).txt > /dev/null || \
+  { grep -s -E '^(miss|port_view_compare)' $(CHECKS)/top_view_compare_$(1).txt | head -20; \
+    echo "view-compare: top view at $(1) fails, see $(CHECKS)/top_view_compare_$(1).txt"; exit 1; }
+@echo "view-compare: wrote $(CHECKS)/top_view_compare_$(1).txt"
+
+endef
+
 .PHONY: view-compare
-view-compare: checks-prepare | $(SLOW_LIBS) $(FAST_LIBS)
-	@rm -f $(CHECKS)/view_compare_*.txt $(CHECKS_WORK)/view_compare_*
+view-compare: checks-prepare | $(SLOW_LIBS) $(TT_LIBS) $(FAST_LIBS)
+	@rm -f $(CHECKS)/view_compare_*.txt $(CHECKS)/top_view_compare_*.txt $(CHECKS_WORK)/view_compare_* \
+	  $(CHECKS_WORK)/top_view_compare_*
 	@missing=0; \
-	for input in $(foreach name,$(VIEW_COMPARE_INPUTS),$(name)=$($(name))); do \
+	for input in $(foreach name,$(sort $(VIEW_COMPARE_INPUTS) $(TOP_VIEW_COMPARE_INPUTS)),$(name)=$($(name))); do \
 	  test -f "$${input#*=}" || { echo "view-compare: $${input%%=*} ($${input#*=}) is missing"; missing=1; }; \
 	done; \
 	exit $$missing
 	$(foreach corner,$(VIEW_COMPARE_CORNERS),$(call view_compare_corner,$(corner)))
+	$(foreach corner,$(TOP_VIEW_CORNERS),$(call top_view_corner,$(corner)))
 
 # self-test
 # Every check must fail on a bad input made from its own good one.

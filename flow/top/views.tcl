@@ -1,7 +1,9 @@
 source flow/common.tcl
+source flow/views/model.tcl
 
 # One corner in each session: with several corners loaded, the fast view
 # gets the slow corner's clock-to-output and hides hold misses above.
+set corner $::env(CORNER)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env(CORNER_LIBS) {
     read_liberty $lib
@@ -16,7 +18,7 @@ set constraints [read $file]
 close $file
 set drivers [regexp -all -inline -line {^set_driving_cell .*$} $constraints]
 regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
-set sdc $::env(OUT_DIR)/views_$::env(CORNER).sdc
+set sdc $::env(OUT_DIR)/views_$corner.sdc
 set file [open $sdc w]
 puts $file $constraints
 close $file
@@ -27,14 +29,15 @@ set_propagated_clock [all_clocks]
 # parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OUT_DIR)/hailar_smd_$::env(CORNER).spef
+set spef $::env(OUT_DIR)/hailar_smd_$corner.spef
 write_spef $spef
 read_spef $spef
 
-write_timing_model -library_name hailar_smd_$::env(CORNER) $::env(OUT_DIR)/hailar_smd_$::env(CORNER).lib
-report_clock_latency -include_internal_latency
+set model $::env(OUT_DIR)/hailar_smd_${corner}_model.lib
+write_timing_model -library_name hailar_smd_$corner $model
+write_insertion_window $::env(OUT_DIR)/hailar_smd_${corner}_latency.txt $corner {core_clk pclk}
 
-if {$::env(CORNER) eq "SS"} {
+if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $::env(OUT_DIR)/hailar_smd.lef
 
     # The abstract's obstructions cover the bounding box. They are cut back
@@ -71,8 +74,15 @@ if {$::env(CORNER) eq "SS"} {
     puts -nonewline $file $abstract
     close $file
     write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $::env(OUT_DIR)/final.v
-    foreach command $drivers {
-        eval $command
-    }
+
+    # The driving cells are added to the written file, not to the session,
+    # because no command takes a driving cell off a port again and the view
+    # tables below must time the ports without one.
     write_sdc $::env(OUT_DIR)/hailar_smd.sdc
+    set file [open $::env(OUT_DIR)/hailar_smd.sdc a]
+    puts $file [join $drivers \n]
+    close $file
 }
+
+write_view $model $::env(OUT_DIR)/hailar_smd_$corner.lib [expr {$corner eq "FF" ? "early" : "late"}] \
+    [list read_spef $spef] $drivers
