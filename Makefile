@@ -61,7 +61,8 @@ $(TILE_EARLY)/smd_tile.lef: $(TILE_EARLY)/smd_tile_SS.lib
 # Both levels are rebuilt to GDS and hand-off views, and the sign-off runs
 # whole at each level. The tile's sign-off runs beside the top's flow, and
 # the project's own checks beside the top's sign-off, each sign-off with its
-# output in build/signoff_LEVEL.log, printed when it ends. Every part runs
+# output in build/signoff_LEVEL.log, printed when it ends. The hand-off
+# folders are then compared with the committed manifests. Every part runs
 # even when an earlier one fails, and the target fails at the end if any
 # did. SIGNOFF OPEN, where every miss is listed as pending, counts as run.
 # SIGNOFF_ARGS passes options to both sign-off runs, such as --release.
@@ -79,6 +80,7 @@ signoff:
 	$(MAKE) checks || status=1; \
 	wait $$top || status=1; \
 	cat build/signoff_hailar_smd.log; \
+	$(MAKE) --no-print-directory handoff-compare || status=1; \
 	exit $$status
 
 # pictures for the run records

@@ -54,6 +54,22 @@ expect scan_shift 'scan_shift_tile: FAIL$' scan-shift SHIFT_LEVELS=tile CHECK_TI
 expect flat_timing '^flat_timing +FAIL  setup at SS' flat-timing FLAT_CORNERS=SS CHECK_TOP_SDC="$bad/tight.sdc"
 expect flat_skew '^flat_skew +FAIL' flat-skew FLAT_CORNERS=SS CHECK_TOP_NETLIST="$bad/delayed_clock.v"
 
+# hand-off comparison
+# Its own self-test damages copies of the tile's hand-off folder, one byte
+# of a view and one line of the manifest among them.
+if [ -z "$SELFTEST_CHECKS" ] || [[ " $SELFTEST_CHECKS " == *" handoff_compare "* ]]; then
+    if $MAKE --no-print-directory handoff-compare-selftest HANDOFF_SELFTEST="$SELFTEST/handoff" \
+        > "$reports/handoff_compare.log" 2>&1; then
+        echo "handoff_compare: fails as it must ($(grep -c ': fails as it must' "$reports/handoff_compare.log") damaged copies)"
+    else
+        echo "handoff_compare: FAIL, see $reports/handoff_compare.log"
+        status=1
+    fi
+else
+    echo "handoff_compare: not run in this self-test"
+    status=1
+fi
+
 if [ $status -eq 0 ]; then
     echo "checks-selftest: pass, every check failed on its bad input"
 else

@@ -2,6 +2,7 @@
 """Bad text inputs for the self-test of the project's own checks."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -79,12 +80,39 @@ def looped_register(source, target, name=r"u_result.res_data_q_reg[19]"):
     open(target, "w").write(text[:span[0]] + block + text[span[1]:])
 
 
+def changed_byte(source, target):
+    # The middle byte gets its lowest bit flipped, so the size stays and only
+    # the sum tells. The target may be a hard link to the source, so it is
+    # unlinked first.
+    data = bytearray(open(source, "rb").read())
+    if not data:
+        sys.exit("selftest_inputs.py: %s is empty" % source)
+    data[len(data) // 2] ^= 1
+    if os.path.lexists(target):
+        os.unlink(target)
+    open(target, "wb").write(data)
+
+
+def malformed_manifest(source, target, line=3):
+    lines = open(source).read().split("\n")
+    fields = lines[line - 1].split("\t") if len(lines) >= line else []
+    if len(fields) != 7:
+        sys.exit("selftest_inputs.py: %s has no manifest row on line %d" % (source, line))
+    fields[4] = fields[4][:-1] + "x"
+    lines[line - 1] = "\t".join(fields)
+    if os.path.lexists(target):
+        os.unlink(target)
+    open(target, "w").write("\n".join(lines))
+
+
 def main():
     damages = {
         "tight_period": tight_period,
         "delayed_tile_clock": delayed_tile_clock,
         "missing_flop": missing_flop,
         "looped_register": looped_register,
+        "changed_byte": changed_byte,
+        "malformed_manifest": malformed_manifest,
     }
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("damage", choices=sorted(damages))

@@ -1,4 +1,6 @@
 # hand-off views
+HANDOFF_LEVELS := smd_tile hailar_smd
+
 # RUN names the run in the manifests, by default the commit. TILE_RUN and
 # TOP_RUN name the levels' runs where they differ.
 HANDOFF := build/handoff
@@ -44,8 +46,26 @@ handoff-top: top-handoff
 # views/ to be committed, and sign-off compares the next build with them.
 # Layout, netlists and parasitics stay in the build, with their sums in
 # the manifests.
+HANDOFF_COMMITTED := views
 handoff-views:
-	for design in $(or $(LEVELS),smd_tile hailar_smd); do \
-	  rm -rf views/$$design && mkdir -p views/$$design && \
-	  cp $(addprefix $(HANDOFF)/$$design/,*.lef *.lib *.sdc manifest.tsv) views/$$design/ || exit 1; \
+	for design in $(or $(LEVELS),$(HANDOFF_LEVELS)); do \
+	  views=$$(tclsh flow/handoff/views.tcl $$design | grep -E '\.(lef|lib|sdc)$$') || exit 1; \
+	  rm -rf $(HANDOFF_COMMITTED)/$$design && mkdir -p $(HANDOFF_COMMITTED)/$$design && \
+	  for name in $$views manifest.tsv; do \
+	    cp $(HANDOFF)/$$design/$$name $(HANDOFF_COMMITTED)/$$design/ || exit 1; \
+	  done; \
 	done
+
+# comparison with the committed manifests
+# Every file of each level's hand-off folder is judged by size and sum
+# against views/LEVEL/manifest.tsv. Nothing is rebuilt.
+.PHONY: handoff-compare handoff-compare-selftest
+handoff-compare:
+	@tclsh flow/handoff/compare.tcl $(HANDOFF) $(HANDOFF_COMMITTED) $(or $(LEVELS),$(HANDOFF_LEVELS))
+
+# The self-test copies a hand-off folder and its own manifest, and the
+# comparison must pass on the copy and fail on each damaged one.
+HANDOFF_SELFTEST := $(HANDOFF)_work/selftest
+HANDOFF_SELFTEST_SOURCE ?= $(HANDOFF)/smd_tile
+handoff-compare-selftest:
+	@MAKE='$(MAKE)' checks/handoff_selftest.sh $(HANDOFF_SELFTEST_SOURCE) $(HANDOFF_SELFTEST)

@@ -3,6 +3,8 @@ if {$argc != 4} {
     exit 2
 }
 lassign $argv design source destination generator
+set scripts [file dirname [info script]]
+source $scripts/views.tcl
 
 proc fail {message} {
     puts stderr "collect: $message"
@@ -30,20 +32,65 @@ proc copy_view {from to {header ""}} {
 
 file mkdir $destination
 
-# layout, netlist and parasitics
-copy_view $source/final.gds $destination/$design.gds
-copy_view $source/final.v $destination/$design.v
-foreach corner {SS TT FF} {
-    copy_view $source/${design}_$corner.spef $destination/${design}_$corner.spef
-}
-
-# abstract and timing models
-# The header names the script and nothing that changes from one run or
-# machine to another, so that a rebuild writes the committed bytes. The
-# run is named in the manifest.
-copy_view $source/$design.lef $destination/$design.lef \
-    "# $design abstract, written by $generator"
-foreach corner {SS TT FF} {
-    copy_view $source/${design}_$corner.lib $destination/${design}_$corner.lib \
-        "/* ${design}_$corner timing model, written by $generator */"
+foreach view [handoff_views $design] {
+    lassign $view name kind corner file
+    if {$file eq ""} {
+        continue
+    }
+    set from $source/$file
+    set to $destination/$name
+    switch -glob -- $name {
+        *.gds {
+            # KLayout stamps the library and every structure with the time
+            # of writing. The dates are cleared to zero, which is what
+            # KLayout writes with its timestamps off, so that the same
+            # layout always gives the same sum.
+            if {[catch {exec python3 $scripts/gds_dates.py $from $to.part} message]} {
+                file delete $to.part
+                fail $message
+            }
+            file rename -force $to.part $to
+        }
+        *.spef {
+            # write_spef puts the time of extraction in the header. The
+            # epoch, in the writer's own format, stands in for it so that
+            # the same parasitics always give the same sum. Nothing else in
+            # the file is changed.
+            set input [open_source $from]
+            set output [open $to.part wb]
+            set found 0
+            for {set count 0} {$count < 20 && [gets $input line] >= 0} {incr count} {
+                if {[string match {\*DATE *} $line]} {
+                    set line {*DATE "00:00:00 Thursday January 01, 1970"}
+                    set found 1
+                }
+                puts $output $line
+                if {$found} {
+                    break
+                }
+            }
+            if {!$found} {
+                close $input
+                close $output
+                file delete $to.part
+                fail "$from has no *DATE line in its header"
+            }
+            fcopy $input $output
+            close $input
+            close $output
+            file rename -force $to.part $to
+        }
+        *.lef {
+            # The header names the script and nothing that changes from one
+            # run or machine to another, so that a rebuild writes the
+            # committed bytes. The run is named in the manifest.
+            copy_view $from $to "# $design abstract, written by $generator"
+        }
+        *.lib {
+            copy_view $from $to "/* [file rootname $name] timing model, written by $generator */"
+        }
+        default {
+            copy_view $from $to
+        }
+    }
 }

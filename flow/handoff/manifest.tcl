@@ -18,22 +18,8 @@ if {![regexp {^[0-9a-f]{40}(-dirty)?$} $commit]} {
 set manifest $folder/manifest.tsv
 file delete $manifest
 
-# views of a level
-set views [list \
-    [list $design.gds layout all] \
-    [list $design.lef abstract all]]
-foreach corner {SS TT FF} {
-    lappend views [list ${design}_$corner.lib "timing model" $corner]
-}
-lappend views \
-    [list $design.v netlist all] \
-    [list ${design}_pg.v "netlist with supplies" all]
-foreach corner {SS TT FF} {
-    lappend views [list ${design}_$corner.spef parasitics $corner]
-}
-foreach mode {func shift} {
-    lappend views [list ${design}_$mode.sdc "constraints, $mode" all]
-}
+source [file dirname [info script]]/views.tcl
+set views [handoff_views $design]
 
 # A missing or empty view fails the level, and so does a file that is not
 # a view, because it would pass for one.
