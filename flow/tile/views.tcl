@@ -54,5 +54,8 @@ if {$corner eq "SS"} {
 set file [open $::env(SDC)]
 set drivers [regexp -all -inline -line {^set_driving_cell .*$} [read $file]]
 close $file
+# The tile's outputs keep the model's capacitance of their own nets (0.07 to
+# 0.14 fF, about 0.3 ps on res_data), which the views of run tile-10 carry
+# and the top of run top-14 was built with.
 write_view $model $::env(OUT_DIR)/smd_tile_$corner.lib [expr {$corner eq "FF" ? "early" : "late"}] \
-    [list read_spef $::env(OUT_DIR)/smd_tile_$corner.spef] $drivers
+    [list read_spef $::env(OUT_DIR)/smd_tile_$corner.spef] $drivers 0

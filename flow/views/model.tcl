@@ -247,7 +247,7 @@ proc view_table {indent name template rows {indices {}}} {
 # load set after the parasitics is timed wrongly until they are read anew.
 # side is the clock-to-output of the first timing group (late or early),
 # and drivers the SDC's set_driving_cell commands.
-proc write_view {model output side refresh drivers} {
+proc write_view {model output side refresh drivers {bare_outputs 1}} {
     set data_slews $::view_data_slews
     set clock_slews $::view_clock_slews
     set file [open $model]
@@ -483,6 +483,7 @@ proc write_view {model output side refresh drivers} {
     }
 
     # new text
+    set output_names [lmap port $outputs { get_full_name $port }]
     set other [dict get {late early early late} $side]
     set analysis [dict create late max early min]
     set text {}
@@ -510,6 +511,15 @@ proc write_view {model output side refresh drivers} {
             lassign [dict get $capacitance $pin] low high
             lappend text $line "${indent}rise_capacitance_range ($low, $high);" \
                 "${indent}fall_capacitance_range ($low, $high);"
+            continue
+        }
+
+        # An output gets no capacitance, because its tables already hold the
+        # net up to the port and are indexed by the load beyond it. The
+        # model gives that net's capacitance, which the user's analysis would
+        # add to the load a second time.
+        if {$bare_outputs && [regexp {^(\s*)capacitance : [0-9.]+;} $line -> indent] && $pin in $output_names} {
+            lappend text "${indent}capacitance : 0.0000;"
             continue
         }
 
