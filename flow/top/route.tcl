@@ -22,6 +22,28 @@ set_global_routing_layer_adjustment $min_layer-$max_layer $::env(ROUTE_ADJUSTMEN
 pin_access
 global_route -congestion_report_file $::env(OUT_DIR)/route_congestion.rpt -verbose
 
+# The incremental route can end with overflow that a full route clears.
+# In a clean rebuild at commit 5b7cf03 it stopped with GRT-0116 after the
+# repair at global route, so every net is then routed again from scratch,
+# and only if that overflows too is the overflow left to detailed routing.
+proc end_incremental_route {} {
+    set report $::env(OUT_DIR)/route_congestion.rpt
+    if {![catch {global_route -end_incremental -congestion_report_file $report} message]} {
+        return
+    }
+    if {![string match *GRT-0116* $message]} {
+        error $message
+    }
+    puts "route: the incremental global route ended with overflow, every net is routed again"
+    if {[catch {global_route -congestion_report_file $report -verbose} message]} {
+        if {![string match *GRT-0116* $message]} {
+            error $message
+        }
+        puts "route: the full global route ended with overflow too, which is left to detailed routing"
+        global_route -congestion_report_file $report -verbose -allow_congestion
+    }
+}
+
 # repair at global route
 estimate_parasitics -global_routing
 read_stage_constraints
@@ -29,7 +51,7 @@ report_corners "global route balanced"
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/route_congestion.rpt
+end_incremental_route
 
 # A repair that reaches its buffer limit stops with an error. The stage
 # then goes on, and what is left shows in its reports and goes to the ECO.
@@ -40,7 +62,7 @@ if {[catch {repair_timing -setup -hold -setup_margin $::env(SETUP_MARGIN) -hold_
 }
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/route_congestion.rpt
+end_incremental_route
 global_connect
 check_placement -verbose
 estimate_parasitics -global_routing
