@@ -39,14 +39,17 @@ endef
 
 # all checks
 # Every group runs even after another has failed, and the umbrella fails at
-# the end if any did.
-CHECK_GROUPS := floorplan-checks slvt-share scan-chains four-state reset-fold gating scan-shift "flat-timing flat-skew" \
-  view-compare
+# the end if any did. The comparison of the views with flat timing, the
+# longest group, runs beside the others.
+CHECK_GROUPS := floorplan-checks slvt-share scan-chains four-state reset-fold gating scan-shift "flat-timing flat-skew"
 checks:
-	@status=0; \
+	@status=0; mkdir -p $(CHECKS); \
+	$(MAKE) --no-print-directory -k view-compare > $(CHECKS)/view_compare.log 2>&1 & compare=$$!; \
 	for group in $(CHECK_GROUPS); do \
 	  $(MAKE) --no-print-directory -k $$group || status=1; \
 	done; \
+	wait $$compare || status=1; \
+	cat $(CHECKS)/view_compare.log; \
 	grep -h -E '^[a-z_]+: (pass|FAIL)$$' $(CHECKS)/*.txt; \
 	exit $$status
 
