@@ -1463,29 +1463,29 @@ MACRO smd_tile
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0.54 0.517 66.042 94.23 ;
+     RECT  0.535 0.517 66.083 94.23 ;
     LAYER LVTP ;
-     RECT  0.54 0.517 66.042 94.23 ;
+     RECT  0.535 0.517 66.083 94.23 ;
     LAYER RVTN ;
-     RECT  0.54 0.517 66.042 94.23 ;
+     RECT  0.535 0.517 66.083 94.23 ;
     LAYER RVTP ;
-     RECT  0.54 0.517 66.042 94.23 ;
+     RECT  0.535 0.517 66.083 94.23 ;
     LAYER SLVTN ;
-     RECT  0.54 0.517 66.042 94.23 ;
+     RECT  0.535 0.517 66.083 94.23 ;
     LAYER SLVTP ;
-     RECT  0.54 0.517 66.042 94.23 ;
+     RECT  0.535 0.517 66.083 94.23 ;
     LAYER M1 ;
-     RECT  0.54 0.517 66.042 94.23 ;
+     RECT  0.535 0.517 66.083 94.23 ;
     LAYER M2 ;
-     RECT  0.54 0.517 66.042 94.23 ;
+     RECT  0.535 0.517 66.083 94.23 ;
     LAYER M3 ;
-     RECT  0.54 0.517 66.042 94.23 ;
+     RECT  0.535 0.517 66.083 94.23 ;
     LAYER M4 ;
-     RECT  0.54 0.517 66.042 94.23 ;
+     RECT  0.535 0.517 66.083 94.23 ;
     LAYER M5 ;
-     RECT  0.54 0.517 66.042 94.23 ;
+     RECT  0.535 0.517 66.083 94.23 ;
     LAYER M6 ;
-     RECT  0.54 0.517 66.042 94.23 ;
+     RECT  0.535 0.517 66.083 94.23 ;
   END
 END smd_tile
 END LIBRARY
