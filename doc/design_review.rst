@@ -6,8 +6,8 @@ work began, by working concrete cases through it. The table keeps each fault
 that was shown with a failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. Rows 1 to 9 come
 from the first review of the plan and rows 10 to 13 from a second one. Rows 14
-to 19 are causes found in the implementation runs that a review of the plan
-should have caught. Bench
+to 25 are causes found in the implementation runs and releases that a
+review should have caught. Bench
 runs are named by their plusargs (``test=NAME``) in the top-level testbench.
 
 .. list-table::
@@ -235,6 +235,44 @@ runs are named by their plusargs (``test=NAME``) in the top-level testbench.
      - The swap stage reads the shift mode's constraints after the
        functional step and slows a single-load cell on each hold miss.
      - Run top-13's second sign-off.
+   * - 23
+     - The flow's repeatability was tried only by rebuilding in the same
+       checkout, by the same caller, on the same machine. Yosys's netlist
+       followed the caller's environment (24,605 cells with the home at
+       ``/root``, 24,546 with a longer home, 24,408 to 25,318 as the locale
+       and make's variables changed), and the detailed placer's mirroring
+       followed heap addresses after the threaded timer (4,606 to 4,614
+       cells turned on one input), so the release's rebuild gave another
+       top and a clean checkout on another machine a tile routed apart.
+     - serious
+     - Every tool runs in a fixed environment through ``flow/tool.sh``, the
+       mirroring runs in a session of its own, and GDS and SPEF are written
+       without dates, so that rebuilds can be compared by their sums.
+     - The run record *Rebuild repeatability and the trunk balance's
+       routing stop*, and the two clean clones of release 1.0.1.
+   * - 24
+     - The signed-off layout of release 1.0 was kept only in the build
+       folder of the machine that made it. Its GDS, netlists and SPEF could
+       not be given again from the repository, and a clean rebuild could not
+       be judged against them beyond the text views.
+     - serious
+     - The manifests carry the sums of every hand-off file, and ``make
+       handoff-compare`` judges a build's hand-off folders against them, in
+       ``make signoff`` too. With the flow repeatable, a rebuild from the
+       repository gives the released files again.
+     - Release 1.0.1, whose two clean clones gave the same hand-off files.
+   * - 25
+     - The views were compared with flat timing only at the tile's pins in
+       the top. The top's own views gave every clock-to-output up to 37 ps
+       earlier than OpenSTA on the same database (``prdata``), and the
+       tile's SS view kept only the late clock-to-output, 19 ps optimistic
+       for hold through ``res_data``.
+     - serious
+     - Both levels' views take their checks and clock-to-outputs from the
+       writing session's own timing, with the early clock-to-output as a
+       second arc, and ``make view-compare`` also judges the top's ports at
+       SS, TT and FF (part of ``make checks``).
+     - ``make view-compare`` on run top-14 and tile-10.
 
 The budgets that were recomputed and found sound are the widths of the
 interpolator sums, combined samples, scores (40,960 at L = 40 fits 17 bits) and
