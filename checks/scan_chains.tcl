@@ -83,8 +83,10 @@ proc domain_of {inst} {
 }
 
 # scan_en through buffers, for the gates that pass scan data only in shift
+# The walk is bounded only against loops: in run top-14 the repair chained
+# 67 buffers between the scan_en port and the tiles' scan gates.
 proc from_scan_enable {net} {
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 1024 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getName] eq "scan_en"} {
                 return 1
