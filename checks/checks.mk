@@ -50,7 +50,7 @@ checks:
 	done; \
 	wait $$compare || status=1; \
 	cat $(CHECKS)/view_compare.log; \
-	grep -h -E '^[a-z_]+: (pass|FAIL)$$' $(CHECKS)/*.txt; \
+	grep -h -E '^[A-Za-z_]+: (pass|FAIL)$$' $(CHECKS)/*.txt; \
 	exit $$status
 
 checks-prepare:
