@@ -10,14 +10,11 @@ interface*. This document gives what is needed to place, connect, time and
 test the block.
 
 Figures come from the runs named beside them, on the RTL of commit 3735969.
-The top's are from run top-13, built on the tile views of run tile-09, and
-the tile's from run tile-09. These are the latest complete runs of each
-level. The whole sign-off gives SIGNOFF PASS at both levels, for the top on
-run top-13 and for the tile on run tile-09, and the project's own checks pass
-on run top-13. Release 1.0 is commit 5f56eab with the views of these runs
-(*Hailar-SMD release notes*); under the sign-off's release bars both levels
-give SIGNOFF PASS on these builds. A clean rebuild of that commit repeated
-the tile byte for byte but not the top (see Open items).
+Release 1.0.1 (*Hailar-SMD release notes*) carries runs tile-10 and top-14,
+the top built on the tile views of run tile-10. The outline, the pins, the
+bump landings and the budgets are those of earlier runs and did not change
+with them, so figures of runs top-13 and tile-09 stand where they describe
+these.
 
 Outline and orientation
 -----------------------
@@ -197,59 +194,89 @@ that mean counts against the adjacent block's side of the budget.
 
    * - Corner
      - ``core_clk``, mean over the top's 1,347 registers (ps)
-     - ``core_clk``, 66 west input registers, earliest to latest (ps)
-     - ``core_clk``, 144 east output registers, earliest to latest (ps)
-     - ``pclk``, mean over its 88 registers (ps)
+     - 66 west input registers, from the mean (ps)
+     - 144 east output registers, from the mean (ps)
      - Run
    * - SS (0.63 V, 100 C)
-     - 456.8
-     - 451.6 to 483.9
-     - 437.1 to 454.0
-     - 482.6
-     - top-13
+     - 482.4
+     - +19.2 to +24.7
+     - -19.5 to +2.5
+     - top-14
    * - TT (0.70 V, 25 C)
-     - 351.8
-     - 353.8 to 371.6
-     - 336.2 to 351.1
-     - 351.7
-     - top-13
+     - 373.0
+     - +0.5 to +16.8
+     - -12.3 to +0.7
+     - top-14
    * - FF (0.77 V, 0 C)
-     - 294.1
-     - 288.2 to 320.4
-     - 281.5 to 296.3
-     - 275.0
-     - top-13
+     - 313.6
+     - -11.5 to +14.6
+     - -10.4 to +4.2
+     - top-14
 
-These arrivals were measured with OpenSTA on the final netlist of run
-top-13, with the tiles as their Liberty views of run tile-09 and the SRAMs
-as the kit's view, the parasitics of the same corner and the function-mode
+These arrivals are those of the sign-off's port check, written by ``make
+top-port-spread`` (``port_spread_CORNER.txt``) on the final netlist of run
+top-14 with the tiles as their Liberty views of run tile-10 and the SRAMs as
+the kit's view, the parasitics of the same corner and the function-mode
 constraints, one corner in each session. Each arrival is taken midway
-between its early and late value with the 5% derates, as the sign-off does,
-and the means leave out the tiles' and the SRAMs' clock pins. The means
-equal the sign-off's of run top-13 to 0.1 ps, and its port skew check finds
-every port register within 27.1 ps of the mean at SS, 19.8 ps at TT and
-26.3 ps at FF, against 45.45 ps.
+between its early and late value with the 5% derates and counts from the
+input of the stand-in driver at the pin (see below). The means leave out
+the tiles' and the SRAMs' clock pins. Every port register lies within
+24.7 ps of the mean, against 45.45 ps.
 
-The arrivals count from the input of the stand-in driver at the pin (see
-below). With an ideal edge at the pin instead, the ``core_clk`` mean is
-417.8, 328.9 and 278.9 ps at SS, TT and FF. The Liberty views count their
-setup, hold and clock-to-output arcs from the ``core_clk`` pin with such an
-ideal edge, and they include the tree's delay but no derate and no clock
-uncertainty, so the SoC's analysis must apply its own. At SS, for example,
-the west inputs must hold up to 333.9 ps after the pin's edge
-(``in_sample[5]``), and ``sync_found`` changes 648.3 ps (falling) to
-658.9 ps (rising) after it into 2.9 fF. The views also carry the tree's
-earliest and latest paths on both clock pins, but the SoC's tree should be
-balanced to the means above.
+The Liberty views count their arcs from the clock pin with an ideal edge,
+without derates or clock uncertainty, so the SoC's analysis must apply its
+own. Their insertion delay, from the pin's edge to the registers' clock
+pins, is given below as the views' sessions measured it (``make
+top-views``, ``hailar_smd_CORNER_latency.txt``): derated, early for the
+earliest register and late for the latest, over the top's own registers.
+Both ends of every window are registers (at SS the earliest ``core_clk``
+register is ``u_seed.u_recip.quot_q_reg[11]`` and the latest
+``u_argmax.u_pair0.data_q_reg[4]``; for ``pclk``
+``u_apb_bus.prdata_q_reg[14]`` and ``u_apb_bus.req_addr_q_reg[10]``). The
+SoC's tree should be balanced to the means of the table above.
 
-The SS view of run top-13 was compared with OpenSTA on the same netlist and
-parasitics, without the driver, derates and uncertainty, and with 2.9 fF on
-every output. The hold of ``in_sample[0]`` agrees (332.5 ps), and no other
-input was compared. Every clock-to-output arc of the view is earlier than
-the analysis: by 1.0 to 1.8 ps on ``dly_*`` and ``seed_*``, by 9.5 ps on
-``sync_found`` (658.9 against 668.4 ps) and by up to 37.0 ps on
-``prdata``. The SoC should add these amounts to the view's output delays.
-The APB outputs keep more than 5 ns of slack in any case.
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` earliest, mean, latest (ps)
+     - ``pclk`` earliest, mean, latest (ps)
+     - Run
+   * - SS
+     - 379.4, 442.0, 525.9
+     - 459.9, 496.1, 532.2
+     - top-14
+   * - TT
+     - 300.5, 349.9, 424.8
+     - 336.4, 362.3, 388.8
+     - top-14
+   * - FF
+     - 256.3, 298.3, 367.4
+     - 263.6, 283.4, 304.0
+     - top-14
+
+The views also carry the tree's shortest and longest paths on each clock
+pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, taken from the
+view's session without derates. The model that ``write_timing_model``
+writes picks the earliest sink with a tile's internal tree counted, but
+gives only the arrival at that tile's clock pin. In run top-14 at FF it
+gave 153.1 ps at ``u_tile1/core_clk``, where that sink lies at 265.2 ps
+with the tile's tree, and the views give the latter. At SS the shortest
+path ends at a register (``u_seed.u_recip.quot_q_reg[11]``, 398.2 ps) and
+the model agreed within 1.2 ps. Run top-13's views gave 258.6 ps at FF and
+the rebuild of release 1.0 129.1 ps. Those databases are gone, so the pins
+behind the two figures could not be examined.
+
+Each view was compared with OpenSTA on the same netlist and parasitics
+(``make view-compare``, part of ``make checks``): the setup and hold of
+every input and both clock-to-output arcs of every output, at SS, TT and FF,
+with the sign-off's driver, loads and derates applied to both. Every figure
+of the view must be within 2 ps of the analysis or pessimistic.
+On run top-14 every input and output lay between 0.5 ps optimistic and
+3.9 ps pessimistic at the three corners, and the tile's views at the
+tile's pins in the top between 0.4 ps optimistic and 2.5 ps pessimistic at
+SS and FF (``hold`` through ``res_data`` at SS within 0.4 ps), so no amount
+needs to be added to a view.
 
 ``pclk`` has no phase relation to ``core_clk`` in function mode. The APB
 bridge passes every request and acknowledge through two-flop synchronizers,
@@ -265,8 +292,8 @@ time.
 The sign-off times the block with a ``BUFx4_ASAP7_75t_R`` driving every
 input, clocks included, and 4 fF on every output. The Liberty views are
 written without the driver, so the SoC's own driver counts in its analysis.
-``core_clk`` presents 20.9 fF and ``pclk`` 3.3 fF in the SS view of run
-top-13.
+``core_clk`` presents 24.1 fF and ``pclk`` 2.9 fF in the SS view of run
+top-14.
 
 Resets
 ------
@@ -629,13 +656,13 @@ between shift and capture is not timed either.
 Hand-off views
 --------------
 
-``make handoff`` builds both levels and collects each level's views in a
+``make handoff`` builds both levels and collects each level's files in a
 folder of its own, ``build/handoff/smd_tile`` and ``build/handoff/hailar_smd``
-(``make handoff-tile`` and ``make handoff-top`` build one level). Every stage
-is redone when the content of its inputs changes, and every stage runs on a
-fixed number of threads, because the placer and the router give other
-results on another count. ``RUN`` names the run in the manifests, by default
-the commit.
+(``make handoff-tile`` and ``make handoff-top`` build one level). Every
+stage is redone when the content of its inputs changes, runs on a fixed
+number of threads and runs its tool in a fixed environment, so a rebuild
+from the repository gives the same files. ``RUN`` names the run in the
+manifests, by default the commit.
 
 .. list-table::
    :header-rows: 1
@@ -659,6 +686,26 @@ the commit.
      - ``manifest.tsv``, with each view's size, sha256 sum, corner, run and
        commit
 
+The GDS and SPEF files carry no dates: the GDS's library and structure
+records hold zero dates, and each SPEF's ``*DATE`` line reads
+``00:00:00 Thursday January 01, 1970``, so that their sums repeat. ``make
+handoff-compare`` compares every file of both hand-off folders with the
+committed manifests and fails on a differing sum or size, a missing or an
+unlisted file, or a manifest that can't be read.
+
+Each Liberty view holds, for every output, two clock-to-output arcs on the
+same clock pin. The first gives the late arrival, the second, marked
+``sdf_cond : "early"``, the early one, and OpenSTA takes the early arc for
+hold and the late one for setup. In the SS and TT views the late arc comes
+first and in the FF view the early one, so a tool that reads only the
+first arc of each pair gets the late arrival at SS and TT and the early one
+at FF. Every setup and hold table is the writing session's own derated
+analysis over the slews at the pin and at the clock pin, and the
+clock-to-output tables are indexed by the load beyond the pin. The top's
+outputs therefore carry no pin capacitance, since their own nets are
+inside the tables. The tile's outputs still carry their nets' capacitance
+(0.07 to 0.14 fF), which the top's layout was built with.
+
 Each SDC stands alone. It is the level's constraints as read on its final
 database at SS and written back as plain commands, so every port delay names
 the register whose clock arrival is nearest the mean as its reference. The
@@ -667,12 +714,32 @@ last under a comment, and are replaced at integration. The reasons for the
 timing exceptions are given only in the source constraints in
 ``constraints/``.
 
-The abstracts, Liberty views, SDC files and manifests are also committed in
+The abstracts, Liberty views, SDC files and manifests are committed in
 ``views/``, and the sign-off compares each build's views with them. The
-SoC times the engine through the top's Liberty views. A flat analysis needs
-both levels' netlists and parasitics. The kit has one set of extraction
-rules, so the three parasitics files of a level hold the same extraction.
-The SRAM's abstract and Liberty view come from the kit.
+GDS, netlists and parasitics are not committed. The flow rebuilds them, and
+the manifests' sums identify them. The SoC times the engine through the
+top's Liberty views. A flat analysis needs both levels' netlists and
+parasitics. The kit has one set of extraction rules, so the three
+parasitics files of a level hold the same extraction. The SRAM's abstract
+and Liberty view come from the kit.
+
+Changes since release 1.0
+-------------------------
+
+The pins, the outline, the budgets and the function are unchanged. For the
+SoC the following changed in release 1.0.1 (runs tile-10 and top-14).
+
+- The layouts are new. The flow now runs every tool in a fixed
+  environment, which gave the tile 25,318 cells after synthesis (24,605 in
+  run tile-09), and every view, netlist, GDS and SPEF changed with it.
+- The mean ``core_clk`` arrival at the top's registers rose from 456.8 to
+  482.4 ps at SS, from 351.8 to 373.0 ps at TT and from 294.1 to 313.6 ps at
+  FF, so the SoC's tree must be balanced to the new means.
+- The views' clock-to-output arcs now agree with OpenSTA on the same
+  netlist and parasitics, early and late, and no amounts need to be added
+  to them. Hold through a view is timed with its early arc.
+- The GDS and SPEF files carry no dates, and the manifests' sums identify
+  them. ``make handoff-compare`` judges a build against them.
 
 Changes since run top-10
 ------------------------
@@ -722,13 +789,18 @@ README lists the rest. Those that touch integration follow.
    * - Item
      - Effect on integration
      - Run
-   * - The top's flow does not repeat exactly: a clean rebuild of release
-       1.0 parted from run top-13 at the clock stage's mirroring of cells,
-       and gave other views.
-     - Take the views, GDS and netlists whose sums the committed manifests
-       give (runs tile-09 and top-13). A rebuild of the top gives another
-       layout and other views, to be judged again.
-     - release-1.0
+   * - The GDS, netlists and SPEF are not kept in the repository. The flow
+       gives them again, byte for byte in two clean clones on one machine,
+       but a machine of another CPU was not tried, and the machine that
+       built release 1.0 routed the tile differently from this one.
+     - Take the files whose sums the committed manifests give, and check a
+       rebuild with ``make handoff-compare``.
+     - release-1.0.1
+   * - The tile's views give each output its own net's capacitance
+       (0.07 to 0.14 fF), which their tables already hold.
+     - Hold and setup through ``res_data`` read about 0.3 ps late inside
+       the engine. The top's views have bare outputs.
+     - tile-10
    * - The SRAM has no layout and a typical view only.
      - The memory's layout must be merged, and timing, power and IR drop
        through it are estimates.

@@ -1,6 +1,257 @@
 Hailar-SMD release notes
 ========================
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit f34917c, with the hand-off files of runs tile-10 and
+top-14. It replaces the layouts of release 1.0. Those of runs tile-09 and
+top-13 lay only in the build folder of the machine that made them, which is
+gone, and the flow's changes below give every stage a new input from
+synthesis on. The RTL is that of commit 3735969, and no target of the
+specification moved. Later commits change only the project's checks
+(the scan chain check's bound in commit 6b2a46f, the checks' summary) and
+the documents.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every Yosys, OpenROAD and KLayout call runs through ``flow/tool.sh`` in a
+  fixed environment with the stage's own variables only. The tile's netlist
+  had followed the caller's home, locale and make variables (24,408 to
+  25,318 cells from one RTL). In the fixed environment it has 25,318 cells.
+- The detailed placer's mirroring runs in a session of its own after each
+  placement and clock stage. Inside the stage it broke ties by heap address
+  and turned 4,606 to 4,614 of the top's cells on one input.
+- The GDS and SPEF files are collected without dates, and ``make
+  handoff-compare`` compares every hand-off file with the committed
+  manifests. ``make signoff`` runs it last.
+- The top's trunk balance routes ``core_clk`` without the clock tree's
+  double-spacing rule, since the incremental global route stopped on it
+  with GRT-0183 in a clean rebuild at commit 5aa7101 (a tool item in
+  ``signoff/pending``). The top's route stage follows an incremental global
+  route that ends with overflow (GRT-0116) by a full one.
+- Both levels' Liberty views take every setup and hold table and every
+  clock-to-output from the writing session's own derated timing. Each
+  output has a late and an early clock-to-output arc, the early one under
+  ``sdf_cond : "early"``, so that hold through a view is timed with the
+  early arrival. The top's outputs carry no pin capacitance. ``make
+  view-compare`` judges the top's ports at SS, TT and FF as well as the
+  tile's pins, and is part of ``make checks``.
+
+These are recorded in *Rebuild repeatability and the trunk balance's
+routing stop* and *Release 1.0.1: two clean clones and the release
+sign-off*.
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+``make handoff`` builds them into ``build/handoff/smd_tile`` and
+``build/handoff/hailar_smd``; *Hailar-SMD integration*, section Hand-off
+views, describes each. The text views and the manifests are committed in
+``views/``. The GDS, netlists and SPEF are not committed: the flow gives
+them again, and ``make handoff-compare`` checks a build against the sums
+below, which the GDS and SPEF now repeat because they carry no dates. Two
+clean clones at other paths, under other callers, gave every file below
+byte for byte.
+
+``smd_tile``, run tile-10, collected at commit e6b4746 (``views/smd_tile/manifest.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - Corner
+     - Bytes
+     - sha256
+   * - ``smd_tile.gds``
+     - layout
+     - all
+     - 37,959,000
+     - ``1ac7a959ea9f2dd72ab8dd8bbf2c1f8969a06321251c8c08f351bb4d3830a1ed``
+   * - ``smd_tile.lef``
+     - abstract
+     - all
+     - 29,987
+     - ``8f4c715e894ec3030d8bb54b588bd35220023d97c8ea2fba55969252e0d3cdf6``
+   * - ``smd_tile_SS.lib``
+     - timing model
+     - SS
+     - 451,846
+     - ``f5bcaf98bfb80d8483a97d877eae3e268cbb898a70c08ad8fb380239d26d11e2``
+   * - ``smd_tile_TT.lib``
+     - timing model
+     - TT
+     - 447,906
+     - ``d9f1417d1571ebbdefb636efaea9d69a4e44fe6d40bc18ed3c319028c29047ef``
+   * - ``smd_tile_FF.lib``
+     - timing model
+     - FF
+     - 444,227
+     - ``f793aaebe9ad52239802befc24f8351bfa6b9a216f9ed79630159f53463871f1``
+   * - ``smd_tile.v``
+     - netlist
+     - all
+     - 2,790,401
+     - ``b10f358640e150b90ccd45a5c6733df47edd5b405cdc5f9d595dfa4878ceea1d``
+   * - ``smd_tile_pg.v``
+     - netlist with supplies
+     - all
+     - 3,580,823
+     - ``ac8e78ee448de3e49f5635ec783cf0b5f3bf0c7769e46030ec9a509775b20291``
+   * - ``smd_tile_SS.spef``
+     - parasitics
+     - SS
+     - 40,275,150
+     - ``75a824ded4cd80fa24461a8d4cf731277313e77ad427e19ea5aa820d43ba6fc9``
+   * - ``smd_tile_TT.spef``
+     - parasitics
+     - TT
+     - 40,275,150
+     - ``75a824ded4cd80fa24461a8d4cf731277313e77ad427e19ea5aa820d43ba6fc9``
+   * - ``smd_tile_FF.spef``
+     - parasitics
+     - FF
+     - 40,275,150
+     - ``75a824ded4cd80fa24461a8d4cf731277313e77ad427e19ea5aa820d43ba6fc9``
+   * - ``smd_tile_func.sdc``
+     - constraints, func
+     - all
+     - 78,044
+     - ``5806c12011348d9ae85a2aed74eabec9727940f9ce49a36974fefe727d5b429e``
+   * - ``smd_tile_shift.sdc``
+     - constraints, shift
+     - all
+     - 74,393
+     - ``27975f53655850206cd60185708eb16dd9e6aa6488bd8e11a215ff2adf5c3df5``
+
+``hailar_smd``, run top-14, collected at commit 73118e0 (``views/hailar_smd/manifest.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+     - Corner
+     - Bytes
+     - sha256
+   * - ``hailar_smd.gds``
+     - layout
+     - all
+     - 100,989,468
+     - ``a07a1e018de3db5875221ecb009802a200d03e41ec77ba457a83769ed1a5553a``
+   * - ``hailar_smd.lef``
+     - abstract
+     - all
+     - 52,143
+     - ``c681e25c4c5eb6a4452203f4f0021867bb309ca30aecdbf4a36d28f5aecc1b14``
+   * - ``hailar_smd_SS.lib``
+     - timing model
+     - SS
+     - 913,986
+     - ``e67907548a7ca61155e52257860395185d560aa75530d4f21638ae746de61255``
+   * - ``hailar_smd_TT.lib``
+     - timing model
+     - TT
+     - 913,453
+     - ``d265773ddbc357df0efbd5c875cf3758eb64169996b88eaefb1c4ff8c8e63961``
+   * - ``hailar_smd_FF.lib``
+     - timing model
+     - FF
+     - 912,326
+     - ``b40cf324cd27d71abf3fe043777cd853b8c1ee69aeb66a9a32fc7ecb49bfef99``
+   * - ``hailar_smd.v``
+     - netlist
+     - all
+     - 1,547,830
+     - ``6f42956efdc1f3c87fc3516e75774cf8ccf19e361c15680742e0e890aed9ac4a``
+   * - ``hailar_smd_pg.v``
+     - netlist with supplies
+     - all
+     - 1,985,092
+     - ``88544102003a3d603b5018a1fd39e588d84b0df8d7c9a6ee917fbbd7655339b1``
+   * - ``hailar_smd_SS.spef``
+     - parasitics
+     - SS
+     - 33,499,733
+     - ``b9de79a57edb6299cd1bb656008789563f0e19b78bbbcdc04411837fcefa28b1``
+   * - ``hailar_smd_TT.spef``
+     - parasitics
+     - TT
+     - 33,499,733
+     - ``b9de79a57edb6299cd1bb656008789563f0e19b78bbbcdc04411837fcefa28b1``
+   * - ``hailar_smd_FF.spef``
+     - parasitics
+     - FF
+     - 33,499,733
+     - ``b9de79a57edb6299cd1bb656008789563f0e19b78bbbcdc04411837fcefa28b1``
+   * - ``hailar_smd_func.sdc``
+     - constraints, func
+     - all
+     - 122,151
+     - ``69aafe8880f2863ae56481927e6a3315af5622562a4260c460270fd138246b9a``
+   * - ``hailar_smd_shift.sdc``
+     - constraints, shift
+     - all
+     - 126,596
+     - ``e7a13528716b2ca65dfc43f5a268929858b7686e89b718a50627b2c6d6b70276``
+
+Verdicts
+~~~~~~~~
+
+From the run record *Release 1.0.1: two clean clones and the release
+sign-off*, as printed by ``make signoff SIGNOFF_ARGS=--release`` at commit
+f34917c on the build of the second clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+   * - ``smd_tile``
+     - ``SIGNOFF PASS smd_tile: 28 passed; not applicable: lock, frozen,
+       macros, antenna, levels, faults``
+   * - ``hailar_smd``
+     - ``SIGNOFF PASS hailar_smd: 30 passed; not applicable: lock, frozen,
+       antenna, faults``
+   * - hand-off comparison
+     - ``smd_tile: pass, 12 files match views/smd_tile/manifest.tsv`` and
+       ``hailar_smd: pass, 12 files match views/hailar_smd/manifest.tsv``
+   * - ``make checks``
+     - ``tile_floorplan: FAIL`` (utilization 60.3% against 58% +/- 2) and
+       ``scan_chains: FAIL`` (the check's own bound, mended in commit
+       6b2a46f, after which ``scan_chains: pass`` on the same build); every
+       other group passed
+
+``rebuilt`` and ``record`` passed at both levels. The command exited with
+status 2, for the two check groups.
+
+What is open
+~~~~~~~~~~~~
+
+- The tile's utilization after the clock stage and repairs is 60.3%
+  against the specification's 58% (``make checks``, tolerance 2 points);
+  after placement it is 58.6%. The fixed environment's netlist has 2.9%
+  more cells than run tile-09's.
+- Repeatability was shown on one machine only. The machine that built
+  release 1.0 routed the tile apart from this one, for a reason not found.
+- The top's route stage closes only with its fallback after GRT-0116 and,
+  at the end, with six threshold swaps on the extracted layout.
+- Two tool items in ``signoff/pending``: the router's DRT-1231 on pins
+  entered at a worker edge, and the incremental global route's GRT-0183 on
+  ``core_clk`` with the clock tree's double-spacing rule, which the trunk
+  balance now avoids by routing that net at default rules.
+- The tile's views give each output its own net's capacitance (about
+  0.3 ps); the top's views have bare outputs.
+- The tile's pipeline-gate mutant survives the sign-off's mutant check; the
+  project's clock-gate check catches it.
+- The SRAM has no layout and a typical view only; capture across the two
+  clock domains with one tester clock, and the change of ``scan_en``, are
+  not timed (*Hailar-SMD integration*, Open items).
+
+Release 1.0's layouts were replaced, not kept.
+
 Release 1.0
 -----------
 

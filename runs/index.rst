@@ -240,6 +240,28 @@ them has run.
      - 0
      - top 1,801 own cells (sign-off)
      - tile 25,603; top 14,889 own, final
+   * - tile-10
+     - 5b7cf03, two clean clones
+     - tile, fixed tool environment (25,318 cells after synthesis)
+     - ECO (nothing to repair), GDS, views, release sign-off (PASS)
+     - +15.4 (sign-off)
+     - 0
+     - +4.5 (FF, sign-off)
+     - 0
+     - 0
+     - 3,647
+     - 26,346 without taps and fill
+   * - top-14
+     - 5b7cf03 to the clock stage, e6b4746 from the route stage, two clean clones; tile-10 views
+     - top, core_clk without the double-spacing rule, full reroute after GRT-0116
+     - ECO, swap, GDS, views, release sign-off (PASS)
+     - +6.1 (sign-off)
+     - 0
+     - +8.7 (FF, sign-off)
+     - 0
+     - 0
+     - 1,779 own cells (sign-off)
+     - 14,574 own, final
 
 Records: tile-01-first-placement, tile-02-template-length,
 tile-03-l40-placement, top-01-first-placement, tile-04-route-trial,
@@ -247,4 +269,5 @@ tile-05-outline-and-enable, tile-06-routed, tile-07-eco, tile-08-clean-rebuild, 
 top-03-scan, top-04-clock-tree, top-05-route-proveout, top-06-final-outline,
 top-07-clock-tree-final-outline, top-08-route-final-views, top-09-grid-slew-ports,
 top-10-clock-trim, tile-09-budgets-reset-gates, top-11-port-leaves,
-top-12-west-branch, top-13-slvt-branch, release-1.0. Whole sign-off figures are in signoff.csv.
+top-12-west-branch, top-13-slvt-branch, release-1.0, rebuild-repeatability,
+release-1.0.1. Whole sign-off figures are in signoff.csv.
