@@ -205,6 +205,12 @@ passed::
     smd_tile: pass, 12 files match views/smd_tile/manifest.tsv
     hailar_smd: pass, 12 files match views/hailar_smd/manifest.tsv
 
+``make handoff-compare-selftest`` on the top's hand-off folder of clone B
+passed on an untouched copy and failed on each damaged one, as it must::
+
+    changed_byte: fails as it must (hailar_smd: FAIL, 1 differing (...))
+    handoff-compare-selftest: pass, the comparison passed on the copy and failed on each damage
+
 ``make checks`` failed two groups and passed the others:
 
 .. list-table::
