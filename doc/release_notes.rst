@@ -9,9 +9,15 @@ top-14. It replaces the layouts of release 1.0. Those of runs tile-09 and
 top-13 lay only in the build folder of the machine that made them, which is
 gone, and the flow's changes below give every stage a new input from
 synthesis on. The RTL is that of commit 3735969, and no target of the
-specification moved. Later commits change only the project's checks
-(the scan chain check's bound in commit 6b2a46f, the checks' summary) and
-the documents.
+specification moved. Later commits change the project's checks (the scan
+chain check's bound in commit 6b2a46f, the checks' summary), the documents,
+and in commit 904db7f the tools' wrapper, which now gives every tool
+``/dev/null`` as standard input: a pipe there had given the tile 25,008
+cells in CI's ``make test``. The release's clones ran their tools with
+``/dev/null`` already (background jobs), and a tile synthesis at 904db7f
+under a piped standard input gave run tile-10's netlist byte for byte. A
+whole rebuild at that commit was not run. Every stage's stamp counts the
+wrapper, so a build folder from an earlier commit is built again.
 
 Changes since release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -43,8 +43,16 @@ Yosys
    * - fixed with make's ``MAKEFLAGS``, ``MAKELEVEL`` and ``MFLAGS``
      - 24,408
 
+After release 1.0.1 was built, CI's ``make test`` gave the tile 25,008
+cells under the same wrapper: its standard input is a pipe, and a
+synthesis with a pipe on standard input gave 25,008 cells where one with
+``/dev/null`` (as in background jobs and the release's clones) gives
+25,318. Commit 904db7f closes standard input for every tool, and a
+synthesis under a piped standard input then gave run tile-10's netlist
+byte for byte.
+
 The netlist that Yosys hands to ABC already differs between the last
-three, and one extra ``write_verilog`` in the script moved the count (25,318
+three rows of the table, and one extra ``write_verilog`` in the script moved the count (25,318
 to 25,305), so Yosys's own passes break ties by heap layout, which the
 environment's size and content shift. The top's netlist (8,352 cells) did
 not move.

@@ -89,6 +89,12 @@ attempts made, or explained in the run records.
   route stage was not tried that way. The GDS, netlists and SPEF are not
   committed, so a machine that routes differently gives files that `make
   handoff-compare` and the sign-off's `rebuilt` reject.
+- The tools' standard input moved the tile's netlist too (25,008 cells
+  with a pipe, 25,318 with `/dev/null`), found after the release build in
+  CI's `make test`. Commit 904db7f closes it for every tool; a tile
+  synthesis there under a piped standard input gave run tile-10's netlist
+  byte for byte, but a whole rebuild at that commit was not run, and the
+  wrapper's change makes every stage of an older build folder run again.
 - The tile's views give each output its own net's capacitance (0.07 to
   0.14 fF, about 0.3 ps), which the top's layout was built with; the top's
   views have bare outputs.
@@ -139,7 +145,8 @@ beside a second one (`runs/release-1.0.1.rst`). Single stages are `make tile-syn
 `tile-handoff` and `top-synth` to `top-handoff`.
 
 Layouts, netlists and parasitics are not kept in the repository. The flow
-gives them again: every tool runs in a fixed environment through
+gives them again: every tool runs in a fixed environment, with standard
+input closed, through
 `flow/tool.sh`, every stage on the thread counts pinned in
 `flow/settings.mk`, GDS and SPEF are written without dates, and a stage is
 redone when the content of its inputs changes. Two clean clones at other
