@@ -146,10 +146,9 @@ beside a second one (`runs/release-1.0.1.rst`). Single stages are `make tile-syn
 
 Layouts, netlists and parasitics are not kept in the repository. The flow
 gives them again: every tool runs in a fixed environment, with standard
-input closed, through
-`flow/tool.sh`, every stage on the thread counts pinned in
-`flow/settings.mk`, GDS and SPEF are written without dates, and a stage is
-redone when the content of its inputs changes. Two clean clones at other
+input closed, through `flow/tool.sh`, every stage on the thread counts
+pinned in `flow/settings.mk`, GDS and SPEF are written without dates, and
+a stage is redone when the content of its inputs changes. Two clean clones at other
 paths, under other callers, gave the same hand-off files byte for byte
 (`runs/release-1.0.1.rst`). `build/` holds every result and is never
 committed.
