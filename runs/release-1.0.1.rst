@@ -247,6 +247,11 @@ netlist has 2.9% more cells than run tile-09's in the same outline, and the
 clock stage and repairs added 1.7 points. It is listed as open. The build
 was not repeated with another outline or netlist.
 
+After the release run, the top's figures were recorded in a run of their
+own on clone B's build (the same ``--only`` groups and ``--record`` as the
+tile's, 20:09 UTC), with the same figures as the release sign-off printed
+(17 figures written to ``runs/signoff.csv``).
+
 What was not run
 ----------------
 
