@@ -7,14 +7,18 @@ set_parasitic_model
 read_constraints $::env(SDC)
 
 # outline
-# The core is as wide as 3,570 um2 of routed cell and tap area needs at 58.5%
-# utilization, in whole sites. The placed tile, with scan and port buffers,
-# holds about 3,480 um2, so it stays above 56% and the clock tree and hold
-# repair have room below 60%. The height stays at the 345 rows of the first
-# outline, so that the rows of the tile array and the spine channel at the
-# top do not move. A margin of two rows surrounds the core.
-set routed_area 3570.0
-set utilization 0.585
+# The outline is the widest in whole sites within the specification's tile
+# outline of 6,350 um2, drawn for 58% utilization of the placed cells. The
+# height stays at the 345 rows of the first outline, so that the rows of the
+# tile array and the spine channel at the top do not move. A margin of two
+# rows lies above and below the core and one row beside it.
+# The first outline, 3,570 um2 of routed area at 58.5% with two rows of
+# margin all round (a core 65.502 um wide), placed run tile-10 at 58.6% but
+# routed it at 60.3%: the clock tree and hold repair added 365 buffers and
+# 138 inverters, 103 um2. This one (a core 66.798 um wide) puts the placed
+# tile near 57.4% and the routed tile near 59.1%, both within two points of
+# the specification's 58%, as the floorplan check asks.
+set outline_area 6350.0
 set core_rows 345
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
@@ -23,15 +27,17 @@ foreach lib [[ord::get_db] getLibs] {
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 set site_width [expr {double([$site getWidth]) / $micron}]
 set row_height [expr {double([$site getHeight]) / $micron}]
-set margin [expr {2 * $row_height}]
+set margin_y [expr {2 * $row_height}]
+set margin_x $row_height
 set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {$site_width * round($routed_area / $utilization / $core_height / $site_width)}]
-set width [expr {$core_width + 2 * $margin}]
-set height [expr {$core_height + 2 * $margin}]
-puts [format "outline %.3f x %.3f um, core %.3f x %.3f um" $width $height $core_width $core_height]
+set height [expr {$core_height + 2 * $margin_y}]
+set core_width [expr {$site_width * floor(($outline_area / $height - 2 * $margin_x) / $site_width)}]
+set width [expr {$core_width + 2 * $margin_x}]
+puts [format "outline %.3f x %.3f um (%.1f um2), core %.3f x %.3f um" $width $height \
+    [expr {$width * $height}] $core_width $core_height]
 initialize_floorplan -site $::env(PLACE_SITE) \
     -die_area [list 0 0 $width $height] \
-    -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+    -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # pins
@@ -85,8 +91,8 @@ if {[llength $order] != [llength [get_ports *]]} {
 set tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
 set track_offset [expr {double([lindex [$tracks getGridX] 0]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 set track_pitch 0.048
-set step [expr {($width - 2 * $margin) / [llength $order]}]
-set x [expr {$margin + $step / 2}]
+set step [expr {($width - 2 * $margin_x) / [llength $order]}]
+set x [expr {$margin_x + $step / 2}]
 foreach pin $order {
     set track_x [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
     place_pin -pin_name $pin -layer M5 -location [list $track_x [expr {$height - 0.096}]] \
