@@ -153,6 +153,43 @@ proc drive_scan_port {port net buffer_master} {
     return $buffer
 }
 
+# A scan input gets a buffer at its pin, whose output starts the chain.
+# buffer_ports passes over scan_in, which the netlist leaves unread, and a
+# flop whose SI hangs on the port net directly cannot be repaired for hold:
+# the resizer adds no hold buffer behind an input port. In a tile with the
+# outline of commit 0bdf5ac the first flop of chain 0 then missed hold by
+# 37.6 ps at SS and 27.2 ps at FF after the clock stage, with no buffer
+# added.
+proc buffer_scan_input {port buffer_master} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set port_net [$bterm getNet]
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            error "$port already drives [[$iterm getInst] getName]"
+        }
+    }
+    set master [[ord::get_db] findMaster $buffer_master]
+    set base [string map {[ _ ] {}} $port]
+    set buffer [odb::dbInst_create $block $master "${base}_buffer"]
+    set net [odb::dbNet_create $block "${base}_buffered"]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            set pin([$mterm getIoType]) [$mterm getName]
+        }
+    }
+    [$buffer findITerm $pin(INPUT)] connect $port_net
+    [$buffer findITerm $pin(OUTPUT)] connect $net
+
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
 # chain order for the shift simulation, position 0 next to scan_in, with
 # names as the netlist gives them
 proc write_scan_chains {chains file} {

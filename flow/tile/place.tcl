@@ -30,12 +30,12 @@ buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 
 # scan chains
 # Four chains of equal length are stitched in the order of the global
-# placement. Each starts at scan_in[k] and leaves through a buffer at
-# scan_out[k], which takes the place of the RTL's tie.
+# placement. Each enters through a buffer at scan_in[k] and leaves through a
+# buffer at scan_out[k], which takes the place of the RTL's tie.
 source flow/scan.tcl
 set chains [order_scan_chains [scan_flops] 4 top]
 for {set chain 0} {$chain < 4} {incr chain} {
-    set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set head [buffer_scan_input "scan_in\[$chain\]" $::env(PORT_BUFFER)]
     set tail [stitch_scan_chain [lindex $chains $chain] $head]
     drive_scan_port "scan_out\[$chain\]" $tail $::env(PORT_BUFFER)
 }
