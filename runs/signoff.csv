@@ -17,15 +17,15 @@ hailar_smd,synth_cells,8267
 hailar_smd,timed_endpoints,8956
 hailar_smd,wire_length_um,175574
 smd_tile,bench_cycles,19626
-smd_tile,cell_area_um2,3646.74
-smd_tile,core_area_um2,6101.51
-smd_tile,die_area_um2,6274.02
+smd_tile,cell_area_um2,3638.1
+smd_tile,core_area_um2,6222.23
+smd_tile,die_area_um2,6345.26
 smd_tile,excepted_endpoints,0
 smd_tile,exceptions,2
-smd_tile,hold_slack_ns,0.004501
+smd_tile,hold_slack_ns,0.008162
 smd_tile,period_ns,0.909
-smd_tile,power_mw,11.4252
-smd_tile,setup_slack_ns,0.015404
+smd_tile,power_mw,11.3515
+smd_tile,setup_slack_ns,0.004588
 smd_tile,synth_cells,25318
 smd_tile,timed_endpoints,8290
-smd_tile,wire_length_um,136419
+smd_tile,wire_length_um,135422

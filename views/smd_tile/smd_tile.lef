@@ -9,14 +9,14 @@ END UNITS
 MACRO smd_tile
   FOREIGN smd_tile 0 0 ;
   CLASS BLOCK ;
-  SIZE 66.582 BY 94.23 ;
+  SIZE 67.338 BY 94.23 ;
   SYMMETRY X ;
   PIN cfg_combine[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  6.336 94.038 6.36 94.23 ;
+        RECT  6.192 94.038 6.216 94.23 ;
     END
   END cfg_combine[0]
   PIN cfg_combine[1]
@@ -24,7 +24,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  6.72 94.038 6.744 94.23 ;
+        RECT  6.576 94.038 6.6 94.23 ;
     END
   END cfg_combine[1]
   PIN cfg_phase[0]
@@ -32,7 +32,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  5.184 94.038 5.208 94.23 ;
+        RECT  5.04 94.038 5.064 94.23 ;
     END
   END cfg_phase[0]
   PIN cfg_phase[1]
@@ -40,7 +40,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  5.568 94.038 5.592 94.23 ;
+        RECT  5.424 94.038 5.448 94.23 ;
     END
   END cfg_phase[1]
   PIN cfg_phase[2]
@@ -48,7 +48,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  5.952 94.038 5.976 94.23 ;
+        RECT  5.808 94.038 5.832 94.23 ;
     END
   END cfg_phase[2]
   PIN cfg_template[0]
@@ -56,7 +56,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  27.648 94.038 27.672 94.23 ;
+        RECT  27.936 94.038 27.96 94.23 ;
     END
   END cfg_template[0]
   PIN cfg_template[10]
@@ -64,7 +64,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.776 94.038 31.8 94.23 ;
+        RECT  32.112 94.038 32.136 94.23 ;
     END
   END cfg_template[10]
   PIN cfg_template[11]
@@ -72,7 +72,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  32.16 94.038 32.184 94.23 ;
+        RECT  32.496 94.038 32.52 94.23 ;
     END
   END cfg_template[11]
   PIN cfg_template[12]
@@ -80,7 +80,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  32.544 94.038 32.568 94.23 ;
+        RECT  32.88 94.038 32.904 94.23 ;
     END
   END cfg_template[12]
   PIN cfg_template[13]
@@ -88,7 +88,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  32.928 94.038 32.952 94.23 ;
+        RECT  33.264 94.038 33.288 94.23 ;
     END
   END cfg_template[13]
   PIN cfg_template[14]
@@ -96,7 +96,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  34.032 94.038 34.056 94.23 ;
+        RECT  34.416 94.038 34.44 94.23 ;
     END
   END cfg_template[14]
   PIN cfg_template[15]
@@ -104,7 +104,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  34.416 94.038 34.44 94.23 ;
+        RECT  34.8 94.038 34.824 94.23 ;
     END
   END cfg_template[15]
   PIN cfg_template[16]
@@ -112,7 +112,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  34.8 94.038 34.824 94.23 ;
+        RECT  35.184 94.038 35.208 94.23 ;
     END
   END cfg_template[16]
   PIN cfg_template[17]
@@ -120,7 +120,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  35.136 94.038 35.16 94.23 ;
+        RECT  35.568 94.038 35.592 94.23 ;
     END
   END cfg_template[17]
   PIN cfg_template[18]
@@ -128,7 +128,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  35.52 94.038 35.544 94.23 ;
+        RECT  35.952 94.038 35.976 94.23 ;
     END
   END cfg_template[18]
   PIN cfg_template[19]
@@ -136,7 +136,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  35.904 94.038 35.928 94.23 ;
+        RECT  36.336 94.038 36.36 94.23 ;
     END
   END cfg_template[19]
   PIN cfg_template[1]
@@ -144,7 +144,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  28.032 94.038 28.056 94.23 ;
+        RECT  28.32 94.038 28.344 94.23 ;
     END
   END cfg_template[1]
   PIN cfg_template[20]
@@ -152,7 +152,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  36.624 94.038 36.648 94.23 ;
+        RECT  37.104 94.038 37.128 94.23 ;
     END
   END cfg_template[20]
   PIN cfg_template[21]
@@ -160,7 +160,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  37.008 94.038 37.032 94.23 ;
+        RECT  37.488 94.038 37.512 94.23 ;
     END
   END cfg_template[21]
   PIN cfg_template[22]
@@ -168,7 +168,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  37.392 94.038 37.416 94.23 ;
+        RECT  37.872 94.038 37.896 94.23 ;
     END
   END cfg_template[22]
   PIN cfg_template[23]
@@ -176,7 +176,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  37.776 94.038 37.8 94.23 ;
+        RECT  38.256 94.038 38.28 94.23 ;
     END
   END cfg_template[23]
   PIN cfg_template[24]
@@ -184,7 +184,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  38.16 94.038 38.184 94.23 ;
+        RECT  38.64 94.038 38.664 94.23 ;
     END
   END cfg_template[24]
   PIN cfg_template[25]
@@ -192,7 +192,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  38.496 94.038 38.52 94.23 ;
+        RECT  39.024 94.038 39.048 94.23 ;
     END
   END cfg_template[25]
   PIN cfg_template[26]
@@ -200,7 +200,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  38.88 94.038 38.904 94.23 ;
+        RECT  39.36 94.038 39.384 94.23 ;
     END
   END cfg_template[26]
   PIN cfg_template[27]
@@ -208,7 +208,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  39.264 94.038 39.288 94.23 ;
+        RECT  39.744 94.038 39.768 94.23 ;
     END
   END cfg_template[27]
   PIN cfg_template[28]
@@ -216,7 +216,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  40.032 94.038 40.056 94.23 ;
+        RECT  40.512 94.038 40.536 94.23 ;
     END
   END cfg_template[28]
   PIN cfg_template[29]
@@ -224,7 +224,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  40.368 94.038 40.392 94.23 ;
+        RECT  40.896 94.038 40.92 94.23 ;
     END
   END cfg_template[29]
   PIN cfg_template[2]
@@ -232,7 +232,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  28.416 94.038 28.44 94.23 ;
+        RECT  28.704 94.038 28.728 94.23 ;
     END
   END cfg_template[2]
   PIN cfg_template[30]
@@ -240,7 +240,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  40.752 94.038 40.776 94.23 ;
+        RECT  41.28 94.038 41.304 94.23 ;
     END
   END cfg_template[30]
   PIN cfg_template[31]
@@ -248,7 +248,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  41.136 94.038 41.16 94.23 ;
+        RECT  41.664 94.038 41.688 94.23 ;
     END
   END cfg_template[31]
   PIN cfg_template[32]
@@ -256,7 +256,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  41.52 94.038 41.544 94.23 ;
+        RECT  42.048 94.038 42.072 94.23 ;
     END
   END cfg_template[32]
   PIN cfg_template[33]
@@ -264,7 +264,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  41.904 94.038 41.928 94.23 ;
+        RECT  42.432 94.038 42.456 94.23 ;
     END
   END cfg_template[33]
   PIN cfg_template[34]
@@ -272,7 +272,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  42.24 94.038 42.264 94.23 ;
+        RECT  42.816 94.038 42.84 94.23 ;
     END
   END cfg_template[34]
   PIN cfg_template[35]
@@ -280,7 +280,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  42.624 94.038 42.648 94.23 ;
+        RECT  43.2 94.038 43.224 94.23 ;
     END
   END cfg_template[35]
   PIN cfg_template[36]
@@ -288,7 +288,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  43.392 94.038 43.416 94.23 ;
+        RECT  43.968 94.038 43.992 94.23 ;
     END
   END cfg_template[36]
   PIN cfg_template[37]
@@ -296,7 +296,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  43.776 94.038 43.8 94.23 ;
+        RECT  44.352 94.038 44.376 94.23 ;
     END
   END cfg_template[37]
   PIN cfg_template[38]
@@ -304,7 +304,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  44.112 94.038 44.136 94.23 ;
+        RECT  44.736 94.038 44.76 94.23 ;
     END
   END cfg_template[38]
   PIN cfg_template[39]
@@ -312,7 +312,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  44.496 94.038 44.52 94.23 ;
+        RECT  45.12 94.038 45.144 94.23 ;
     END
   END cfg_template[39]
   PIN cfg_template[3]
@@ -320,7 +320,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  28.8 94.038 28.824 94.23 ;
+        RECT  29.088 94.038 29.112 94.23 ;
     END
   END cfg_template[3]
   PIN cfg_template[40]
@@ -328,7 +328,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  44.88 94.038 44.904 94.23 ;
+        RECT  45.504 94.038 45.528 94.23 ;
     END
   END cfg_template[40]
   PIN cfg_template[41]
@@ -336,7 +336,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  45.264 94.038 45.288 94.23 ;
+        RECT  45.888 94.038 45.912 94.23 ;
     END
   END cfg_template[41]
   PIN cfg_template[42]
@@ -344,7 +344,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  45.984 94.038 46.008 94.23 ;
+        RECT  46.656 94.038 46.68 94.23 ;
     END
   END cfg_template[42]
   PIN cfg_template[43]
@@ -352,7 +352,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  46.368 94.038 46.392 94.23 ;
+        RECT  47.04 94.038 47.064 94.23 ;
     END
   END cfg_template[43]
   PIN cfg_template[44]
@@ -360,7 +360,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  46.752 94.038 46.776 94.23 ;
+        RECT  47.376 94.038 47.4 94.23 ;
     END
   END cfg_template[44]
   PIN cfg_template[45]
@@ -368,7 +368,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  47.136 94.038 47.16 94.23 ;
+        RECT  47.76 94.038 47.784 94.23 ;
     END
   END cfg_template[45]
   PIN cfg_template[46]
@@ -376,7 +376,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  47.52 94.038 47.544 94.23 ;
+        RECT  48.144 94.038 48.168 94.23 ;
     END
   END cfg_template[46]
   PIN cfg_template[47]
@@ -384,7 +384,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  47.856 94.038 47.88 94.23 ;
+        RECT  48.528 94.038 48.552 94.23 ;
     END
   END cfg_template[47]
   PIN cfg_template[48]
@@ -392,7 +392,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  48.24 94.038 48.264 94.23 ;
+        RECT  48.912 94.038 48.936 94.23 ;
     END
   END cfg_template[48]
   PIN cfg_template[49]
@@ -400,7 +400,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  48.624 94.038 48.648 94.23 ;
+        RECT  49.296 94.038 49.32 94.23 ;
     END
   END cfg_template[49]
   PIN cfg_template[4]
@@ -408,7 +408,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  29.184 94.038 29.208 94.23 ;
+        RECT  29.472 94.038 29.496 94.23 ;
     END
   END cfg_template[4]
   PIN cfg_template[50]
@@ -416,7 +416,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  49.392 94.038 49.416 94.23 ;
+        RECT  50.064 94.038 50.088 94.23 ;
     END
   END cfg_template[50]
   PIN cfg_template[51]
@@ -424,7 +424,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  49.728 94.038 49.752 94.23 ;
+        RECT  50.448 94.038 50.472 94.23 ;
     END
   END cfg_template[51]
   PIN cfg_template[52]
@@ -432,7 +432,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  50.112 94.038 50.136 94.23 ;
+        RECT  50.832 94.038 50.856 94.23 ;
     END
   END cfg_template[52]
   PIN cfg_template[53]
@@ -440,7 +440,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  50.496 94.038 50.52 94.23 ;
+        RECT  51.216 94.038 51.24 94.23 ;
     END
   END cfg_template[53]
   PIN cfg_template[54]
@@ -448,7 +448,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  50.88 94.038 50.904 94.23 ;
+        RECT  51.6 94.038 51.624 94.23 ;
     END
   END cfg_template[54]
   PIN cfg_template[55]
@@ -456,7 +456,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  51.264 94.038 51.288 94.23 ;
+        RECT  51.984 94.038 52.008 94.23 ;
     END
   END cfg_template[55]
   PIN cfg_template[56]
@@ -464,7 +464,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  51.6 94.038 51.624 94.23 ;
+        RECT  52.368 94.038 52.392 94.23 ;
     END
   END cfg_template[56]
   PIN cfg_template[57]
@@ -472,7 +472,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  51.984 94.038 52.008 94.23 ;
+        RECT  52.752 94.038 52.776 94.23 ;
     END
   END cfg_template[57]
   PIN cfg_template[58]
@@ -480,7 +480,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  52.752 94.038 52.776 94.23 ;
+        RECT  53.52 94.038 53.544 94.23 ;
     END
   END cfg_template[58]
   PIN cfg_template[59]
@@ -488,7 +488,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  53.136 94.038 53.16 94.23 ;
+        RECT  53.904 94.038 53.928 94.23 ;
     END
   END cfg_template[59]
   PIN cfg_template[5]
@@ -496,7 +496,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  29.52 94.038 29.544 94.23 ;
+        RECT  29.856 94.038 29.88 94.23 ;
     END
   END cfg_template[5]
   PIN cfg_template[60]
@@ -504,7 +504,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  53.472 94.038 53.496 94.23 ;
+        RECT  54.288 94.038 54.312 94.23 ;
     END
   END cfg_template[60]
   PIN cfg_template[61]
@@ -512,7 +512,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  53.856 94.038 53.88 94.23 ;
+        RECT  54.672 94.038 54.696 94.23 ;
     END
   END cfg_template[61]
   PIN cfg_template[62]
@@ -520,7 +520,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  54.24 94.038 54.264 94.23 ;
+        RECT  55.056 94.038 55.08 94.23 ;
     END
   END cfg_template[62]
   PIN cfg_template[63]
@@ -528,7 +528,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  54.624 94.038 54.648 94.23 ;
+        RECT  55.392 94.038 55.416 94.23 ;
     END
   END cfg_template[63]
   PIN cfg_template[64]
@@ -536,7 +536,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  55.344 94.038 55.368 94.23 ;
+        RECT  56.16 94.038 56.184 94.23 ;
     END
   END cfg_template[64]
   PIN cfg_template[65]
@@ -544,7 +544,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  55.728 94.038 55.752 94.23 ;
+        RECT  56.544 94.038 56.568 94.23 ;
     END
   END cfg_template[65]
   PIN cfg_template[66]
@@ -552,7 +552,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  56.112 94.038 56.136 94.23 ;
+        RECT  56.928 94.038 56.952 94.23 ;
     END
   END cfg_template[66]
   PIN cfg_template[67]
@@ -560,7 +560,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  56.496 94.038 56.52 94.23 ;
+        RECT  57.312 94.038 57.336 94.23 ;
     END
   END cfg_template[67]
   PIN cfg_template[68]
@@ -568,7 +568,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  56.88 94.038 56.904 94.23 ;
+        RECT  57.696 94.038 57.72 94.23 ;
     END
   END cfg_template[68]
   PIN cfg_template[69]
@@ -576,7 +576,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  57.216 94.038 57.24 94.23 ;
+        RECT  58.08 94.038 58.104 94.23 ;
     END
   END cfg_template[69]
   PIN cfg_template[6]
@@ -584,7 +584,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  30.288 94.038 30.312 94.23 ;
+        RECT  30.624 94.038 30.648 94.23 ;
     END
   END cfg_template[6]
   PIN cfg_template[70]
@@ -592,7 +592,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  57.6 94.038 57.624 94.23 ;
+        RECT  58.464 94.038 58.488 94.23 ;
     END
   END cfg_template[70]
   PIN cfg_template[71]
@@ -600,7 +600,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  57.984 94.038 58.008 94.23 ;
+        RECT  58.848 94.038 58.872 94.23 ;
     END
   END cfg_template[71]
   PIN cfg_template[72]
@@ -608,7 +608,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  58.752 94.038 58.776 94.23 ;
+        RECT  59.616 94.038 59.64 94.23 ;
     END
   END cfg_template[72]
   PIN cfg_template[73]
@@ -616,7 +616,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  59.088 94.038 59.112 94.23 ;
+        RECT  60 94.038 60.024 94.23 ;
     END
   END cfg_template[73]
   PIN cfg_template[74]
@@ -624,7 +624,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  59.472 94.038 59.496 94.23 ;
+        RECT  60.384 94.038 60.408 94.23 ;
     END
   END cfg_template[74]
   PIN cfg_template[75]
@@ -632,7 +632,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  59.856 94.038 59.88 94.23 ;
+        RECT  60.768 94.038 60.792 94.23 ;
     END
   END cfg_template[75]
   PIN cfg_template[76]
@@ -640,7 +640,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  60.24 94.038 60.264 94.23 ;
+        RECT  61.152 94.038 61.176 94.23 ;
     END
   END cfg_template[76]
   PIN cfg_template[77]
@@ -648,7 +648,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  60.624 94.038 60.648 94.23 ;
+        RECT  61.536 94.038 61.56 94.23 ;
     END
   END cfg_template[77]
   PIN cfg_template[78]
@@ -656,7 +656,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  60.96 94.038 60.984 94.23 ;
+        RECT  61.92 94.038 61.944 94.23 ;
     END
   END cfg_template[78]
   PIN cfg_template[79]
@@ -664,7 +664,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  61.344 94.038 61.368 94.23 ;
+        RECT  62.304 94.038 62.328 94.23 ;
     END
   END cfg_template[79]
   PIN cfg_template[7]
@@ -672,7 +672,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  30.672 94.038 30.696 94.23 ;
+        RECT  31.008 94.038 31.032 94.23 ;
     END
   END cfg_template[7]
   PIN cfg_template[8]
@@ -680,7 +680,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.056 94.038 31.08 94.23 ;
+        RECT  31.344 94.038 31.368 94.23 ;
     END
   END cfg_template[8]
   PIN cfg_template[9]
@@ -688,7 +688,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  31.392 94.038 31.416 94.23 ;
+        RECT  31.728 94.038 31.752 94.23 ;
     END
   END cfg_template[9]
   PIN core_clk
@@ -696,7 +696,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  33.648 94.038 33.672 94.23 ;
+        RECT  34.032 94.038 34.056 94.23 ;
     END
   END core_clk
   PIN ctl_arm
@@ -704,7 +704,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  2.976 94.038 3 94.23 ;
+        RECT  2.736 94.038 2.76 94.23 ;
     END
   END ctl_arm
   PIN ctl_first
@@ -712,7 +712,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  1.44 94.038 1.464 94.23 ;
+        RECT  1.2 94.038 1.224 94.23 ;
     END
   END ctl_first
   PIN ctl_res_sel[0]
@@ -720,7 +720,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  3.696 94.038 3.72 94.23 ;
+        RECT  3.504 94.038 3.528 94.23 ;
     END
   END ctl_res_sel[0]
   PIN ctl_res_sel[1]
@@ -728,7 +728,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  4.08 94.038 4.104 94.23 ;
+        RECT  3.888 94.038 3.912 94.23 ;
     END
   END ctl_res_sel[1]
   PIN ctl_res_sel[2]
@@ -736,7 +736,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  4.464 94.038 4.488 94.23 ;
+        RECT  4.272 94.038 4.296 94.23 ;
     END
   END ctl_res_sel[2]
   PIN ctl_res_sel[3]
@@ -744,7 +744,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  4.848 94.038 4.872 94.23 ;
+        RECT  4.656 94.038 4.68 94.23 ;
     END
   END ctl_res_sel[3]
   PIN ctl_search
@@ -752,7 +752,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  3.312 94.038 3.336 94.23 ;
+        RECT  3.12 94.038 3.144 94.23 ;
     END
   END ctl_search
   PIN ctl_win_start
@@ -760,7 +760,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  1.824 94.038 1.848 94.23 ;
+        RECT  1.584 94.038 1.608 94.23 ;
     END
   END ctl_win_start
   PIN ctl_window[0]
@@ -768,7 +768,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  2.208 94.038 2.232 94.23 ;
+        RECT  1.968 94.038 1.992 94.23 ;
     END
   END ctl_window[0]
   PIN ctl_window[1]
@@ -776,7 +776,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  2.592 94.038 2.616 94.23 ;
+        RECT  2.352 94.038 2.376 94.23 ;
     END
   END ctl_window[1]
   PIN res_data[0]
@@ -784,7 +784,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  10.08 94.038 10.104 94.23 ;
+        RECT  9.984 94.038 10.008 94.23 ;
     END
   END res_data[0]
   PIN res_data[10]
@@ -792,7 +792,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  39.648 94.038 39.672 94.23 ;
+        RECT  40.128 94.038 40.152 94.23 ;
     END
   END res_data[10]
   PIN res_data[11]
@@ -800,7 +800,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  43.008 94.038 43.032 94.23 ;
+        RECT  43.584 94.038 43.608 94.23 ;
     END
   END res_data[11]
   PIN res_data[12]
@@ -808,7 +808,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  45.648 94.038 45.672 94.23 ;
+        RECT  46.272 94.038 46.296 94.23 ;
     END
   END res_data[12]
   PIN res_data[13]
@@ -816,7 +816,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  49.008 94.038 49.032 94.23 ;
+        RECT  49.68 94.038 49.704 94.23 ;
     END
   END res_data[13]
   PIN res_data[14]
@@ -824,7 +824,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  52.368 94.038 52.392 94.23 ;
+        RECT  53.136 94.038 53.16 94.23 ;
     END
   END res_data[14]
   PIN res_data[15]
@@ -832,7 +832,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  55.008 94.038 55.032 94.23 ;
+        RECT  55.776 94.038 55.8 94.23 ;
     END
   END res_data[15]
   PIN res_data[16]
@@ -840,7 +840,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  58.368 94.038 58.392 94.23 ;
+        RECT  59.232 94.038 59.256 94.23 ;
     END
   END res_data[16]
   PIN res_data[17]
@@ -848,7 +848,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  61.728 94.038 61.752 94.23 ;
+        RECT  62.688 94.038 62.712 94.23 ;
     END
   END res_data[17]
   PIN res_data[18]
@@ -856,7 +856,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  62.112 94.038 62.136 94.23 ;
+        RECT  63.072 94.038 63.096 94.23 ;
     END
   END res_data[18]
   PIN res_data[19]
@@ -864,7 +864,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  62.496 94.038 62.52 94.23 ;
+        RECT  63.408 94.038 63.432 94.23 ;
     END
   END res_data[19]
   PIN res_data[1]
@@ -880,7 +880,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  16.8 94.038 16.824 94.23 ;
+        RECT  16.848 94.038 16.872 94.23 ;
     END
   END res_data[2]
   PIN res_data[3]
@@ -888,7 +888,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  20.16 94.038 20.184 94.23 ;
+        RECT  20.304 94.038 20.328 94.23 ;
     END
   END res_data[3]
   PIN res_data[4]
@@ -896,7 +896,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  23.568 94.038 23.592 94.23 ;
+        RECT  23.712 94.038 23.736 94.23 ;
     END
   END res_data[4]
   PIN res_data[5]
@@ -904,7 +904,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  26.928 94.038 26.952 94.23 ;
+        RECT  27.168 94.038 27.192 94.23 ;
     END
   END res_data[5]
   PIN res_data[6]
@@ -912,7 +912,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  27.312 94.038 27.336 94.23 ;
+        RECT  27.552 94.038 27.576 94.23 ;
     END
   END res_data[6]
   PIN res_data[7]
@@ -920,7 +920,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  29.904 94.038 29.928 94.23 ;
+        RECT  30.24 94.038 30.264 94.23 ;
     END
   END res_data[7]
   PIN res_data[8]
@@ -928,7 +928,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  33.264 94.038 33.288 94.23 ;
+        RECT  33.648 94.038 33.672 94.23 ;
     END
   END res_data[8]
   PIN res_data[9]
@@ -936,7 +936,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  36.288 94.038 36.312 94.23 ;
+        RECT  36.72 94.038 36.744 94.23 ;
     END
   END res_data[9]
   PIN rst_n
@@ -944,7 +944,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  0.72 94.038 0.744 94.23 ;
+        RECT  0.432 94.038 0.456 94.23 ;
     END
   END rst_n
   PIN scan_en
@@ -952,7 +952,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  62.832 94.038 62.856 94.23 ;
+        RECT  63.792 94.038 63.816 94.23 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -960,7 +960,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  63.216 94.038 63.24 94.23 ;
+        RECT  64.176 94.038 64.2 94.23 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -968,7 +968,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  63.6 94.038 63.624 94.23 ;
+        RECT  64.56 94.038 64.584 94.23 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -976,7 +976,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  63.984 94.038 64.008 94.23 ;
+        RECT  64.944 94.038 64.968 94.23 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -984,7 +984,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.368 94.038 64.392 94.23 ;
+        RECT  65.328 94.038 65.352 94.23 ;
     END
   END scan_in[3]
   PIN scan_out[0]
@@ -992,7 +992,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  64.704 94.038 64.728 94.23 ;
+        RECT  65.712 94.038 65.736 94.23 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -1000,7 +1000,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  65.088 94.038 65.112 94.23 ;
+        RECT  66.096 94.038 66.12 94.23 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1008,7 +1008,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  65.472 94.038 65.496 94.23 ;
+        RECT  66.48 94.038 66.504 94.23 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1016,7 +1016,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  65.856 94.038 65.88 94.23 ;
+        RECT  66.864 94.038 66.888 94.23 ;
     END
   END scan_out[3]
   PIN smp_data[0]
@@ -1024,7 +1024,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  7.056 94.038 7.08 94.23 ;
+        RECT  6.96 94.038 6.984 94.23 ;
     END
   END smp_data[0]
   PIN smp_data[10]
@@ -1032,7 +1032,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  20.928 94.038 20.952 94.23 ;
+        RECT  21.072 94.038 21.096 94.23 ;
     END
   END smp_data[10]
   PIN smp_data[11]
@@ -1040,7 +1040,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  24.288 94.038 24.312 94.23 ;
+        RECT  24.48 94.038 24.504 94.23 ;
     END
   END smp_data[11]
   PIN smp_data[12]
@@ -1048,7 +1048,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  7.824 94.038 7.848 94.23 ;
+        RECT  7.68 94.038 7.704 94.23 ;
     END
   END smp_data[12]
   PIN smp_data[13]
@@ -1056,7 +1056,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  11.184 94.038 11.208 94.23 ;
+        RECT  11.136 94.038 11.16 94.23 ;
     END
   END smp_data[13]
   PIN smp_data[14]
@@ -1064,7 +1064,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  14.544 94.038 14.568 94.23 ;
+        RECT  14.592 94.038 14.616 94.23 ;
     END
   END smp_data[14]
   PIN smp_data[15]
@@ -1072,7 +1072,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  17.952 94.038 17.976 94.23 ;
+        RECT  18 94.038 18.024 94.23 ;
     END
   END smp_data[15]
   PIN smp_data[16]
@@ -1080,7 +1080,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  21.312 94.038 21.336 94.23 ;
+        RECT  21.456 94.038 21.48 94.23 ;
     END
   END smp_data[16]
   PIN smp_data[17]
@@ -1088,7 +1088,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  24.672 94.038 24.696 94.23 ;
+        RECT  24.864 94.038 24.888 94.23 ;
     END
   END smp_data[17]
   PIN smp_data[18]
@@ -1096,7 +1096,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  8.208 94.038 8.232 94.23 ;
+        RECT  8.064 94.038 8.088 94.23 ;
     END
   END smp_data[18]
   PIN smp_data[19]
@@ -1104,7 +1104,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  11.568 94.038 11.592 94.23 ;
+        RECT  11.52 94.038 11.544 94.23 ;
     END
   END smp_data[19]
   PIN smp_data[1]
@@ -1112,7 +1112,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  10.464 94.038 10.488 94.23 ;
+        RECT  10.368 94.038 10.392 94.23 ;
     END
   END smp_data[1]
   PIN smp_data[20]
@@ -1120,7 +1120,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  14.928 94.038 14.952 94.23 ;
+        RECT  14.976 94.038 15 94.23 ;
     END
   END smp_data[20]
   PIN smp_data[21]
@@ -1128,7 +1128,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  18.288 94.038 18.312 94.23 ;
+        RECT  18.384 94.038 18.408 94.23 ;
     END
   END smp_data[21]
   PIN smp_data[22]
@@ -1136,7 +1136,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  21.696 94.038 21.72 94.23 ;
+        RECT  21.84 94.038 21.864 94.23 ;
     END
   END smp_data[22]
   PIN smp_data[23]
@@ -1144,7 +1144,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  25.056 94.038 25.08 94.23 ;
+        RECT  25.248 94.038 25.272 94.23 ;
     END
   END smp_data[23]
   PIN smp_data[24]
@@ -1152,7 +1152,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  8.592 94.038 8.616 94.23 ;
+        RECT  8.448 94.038 8.472 94.23 ;
     END
   END smp_data[24]
   PIN smp_data[25]
@@ -1160,7 +1160,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  11.952 94.038 11.976 94.23 ;
+        RECT  11.904 94.038 11.928 94.23 ;
     END
   END smp_data[25]
   PIN smp_data[26]
@@ -1176,7 +1176,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  18.672 94.038 18.696 94.23 ;
+        RECT  18.768 94.038 18.792 94.23 ;
     END
   END smp_data[27]
   PIN smp_data[28]
@@ -1184,7 +1184,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  22.032 94.038 22.056 94.23 ;
+        RECT  22.224 94.038 22.248 94.23 ;
     END
   END smp_data[28]
   PIN smp_data[29]
@@ -1192,7 +1192,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  25.44 94.038 25.464 94.23 ;
+        RECT  25.632 94.038 25.656 94.23 ;
     END
   END smp_data[29]
   PIN smp_data[2]
@@ -1208,7 +1208,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  8.928 94.038 8.952 94.23 ;
+        RECT  8.832 94.038 8.856 94.23 ;
     END
   END smp_data[30]
   PIN smp_data[31]
@@ -1216,7 +1216,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  12.336 94.038 12.36 94.23 ;
+        RECT  12.288 94.038 12.312 94.23 ;
     END
   END smp_data[31]
   PIN smp_data[32]
@@ -1232,7 +1232,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  19.056 94.038 19.08 94.23 ;
+        RECT  19.152 94.038 19.176 94.23 ;
     END
   END smp_data[33]
   PIN smp_data[34]
@@ -1240,7 +1240,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  22.416 94.038 22.44 94.23 ;
+        RECT  22.608 94.038 22.632 94.23 ;
     END
   END smp_data[34]
   PIN smp_data[35]
@@ -1248,7 +1248,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  25.776 94.038 25.8 94.23 ;
+        RECT  26.016 94.038 26.04 94.23 ;
     END
   END smp_data[35]
   PIN smp_data[36]
@@ -1256,7 +1256,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  9.312 94.038 9.336 94.23 ;
+        RECT  9.216 94.038 9.24 94.23 ;
     END
   END smp_data[36]
   PIN smp_data[37]
@@ -1280,7 +1280,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  19.44 94.038 19.464 94.23 ;
+        RECT  19.536 94.038 19.56 94.23 ;
     END
   END smp_data[39]
   PIN smp_data[3]
@@ -1288,7 +1288,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  17.184 94.038 17.208 94.23 ;
+        RECT  17.232 94.038 17.256 94.23 ;
     END
   END smp_data[3]
   PIN smp_data[40]
@@ -1296,7 +1296,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  22.8 94.038 22.824 94.23 ;
+        RECT  22.992 94.038 23.016 94.23 ;
     END
   END smp_data[40]
   PIN smp_data[41]
@@ -1304,7 +1304,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  26.16 94.038 26.184 94.23 ;
+        RECT  26.4 94.038 26.424 94.23 ;
     END
   END smp_data[41]
   PIN smp_data[42]
@@ -1312,7 +1312,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  9.696 94.038 9.72 94.23 ;
+        RECT  9.6 94.038 9.624 94.23 ;
     END
   END smp_data[42]
   PIN smp_data[43]
@@ -1328,7 +1328,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  16.416 94.038 16.44 94.23 ;
+        RECT  16.464 94.038 16.488 94.23 ;
     END
   END smp_data[44]
   PIN smp_data[45]
@@ -1336,7 +1336,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  19.824 94.038 19.848 94.23 ;
+        RECT  19.92 94.038 19.944 94.23 ;
     END
   END smp_data[45]
   PIN smp_data[46]
@@ -1344,7 +1344,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  23.184 94.038 23.208 94.23 ;
+        RECT  23.328 94.038 23.352 94.23 ;
     END
   END smp_data[46]
   PIN smp_data[47]
@@ -1352,7 +1352,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  26.544 94.038 26.568 94.23 ;
+        RECT  26.784 94.038 26.808 94.23 ;
     END
   END smp_data[47]
   PIN smp_data[4]
@@ -1360,7 +1360,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  20.544 94.038 20.568 94.23 ;
+        RECT  20.688 94.038 20.712 94.23 ;
     END
   END smp_data[4]
   PIN smp_data[5]
@@ -1368,7 +1368,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  23.904 94.038 23.928 94.23 ;
+        RECT  24.096 94.038 24.12 94.23 ;
     END
   END smp_data[5]
   PIN smp_data[6]
@@ -1376,7 +1376,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  7.44 94.038 7.464 94.23 ;
+        RECT  7.296 94.038 7.32 94.23 ;
     END
   END smp_data[6]
   PIN smp_data[7]
@@ -1384,7 +1384,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  10.8 94.038 10.824 94.23 ;
+        RECT  10.752 94.038 10.776 94.23 ;
     END
   END smp_data[7]
   PIN smp_data[8]
@@ -1400,7 +1400,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  17.568 94.038 17.592 94.23 ;
+        RECT  17.616 94.038 17.64 94.23 ;
     END
   END smp_data[9]
   PIN smp_valid
@@ -1408,7 +1408,7 @@ MACRO smd_tile
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  1.104 94.038 1.128 94.23 ;
+        RECT  0.816 94.038 0.84 94.23 ;
     END
   END smp_valid
   PIN VSS
@@ -1416,24 +1416,24 @@ MACRO smd_tile
     USE GROUND ;
     PORT
       LAYER M6 ;
-        RECT  0.54 92.709 66.042 92.997 ;
-        RECT  0.54 87.309 66.042 87.597 ;
-        RECT  0.54 81.909 66.042 82.197 ;
-        RECT  0.54 76.509 66.042 76.797 ;
-        RECT  0.54 71.109 66.042 71.397 ;
-        RECT  0.54 65.709 66.042 65.997 ;
-        RECT  0.54 60.309 66.042 60.597 ;
-        RECT  0.54 54.909 66.042 55.197 ;
-        RECT  0.54 49.509 66.042 49.797 ;
-        RECT  0.54 44.109 66.042 44.397 ;
-        RECT  0.54 38.709 66.042 38.997 ;
-        RECT  0.54 33.309 66.042 33.597 ;
-        RECT  0.54 27.909 66.042 28.197 ;
-        RECT  0.54 22.509 66.042 22.797 ;
-        RECT  0.54 17.109 66.042 17.397 ;
-        RECT  0.54 11.709 66.042 11.997 ;
-        RECT  0.54 6.309 66.042 6.597 ;
-        RECT  0.54 0.909 66.042 1.197 ;
+        RECT  0.27 92.709 67.068 92.997 ;
+        RECT  0.27 87.309 67.068 87.597 ;
+        RECT  0.27 81.909 67.068 82.197 ;
+        RECT  0.27 76.509 67.068 76.797 ;
+        RECT  0.27 71.109 67.068 71.397 ;
+        RECT  0.27 65.709 67.068 65.997 ;
+        RECT  0.27 60.309 67.068 60.597 ;
+        RECT  0.27 54.909 67.068 55.197 ;
+        RECT  0.27 49.509 67.068 49.797 ;
+        RECT  0.27 44.109 67.068 44.397 ;
+        RECT  0.27 38.709 67.068 38.997 ;
+        RECT  0.27 33.309 67.068 33.597 ;
+        RECT  0.27 27.909 67.068 28.197 ;
+        RECT  0.27 22.509 67.068 22.797 ;
+        RECT  0.27 17.109 67.068 17.397 ;
+        RECT  0.27 11.709 67.068 11.997 ;
+        RECT  0.27 6.309 67.068 6.597 ;
+        RECT  0.27 0.909 67.068 1.197 ;
     END
   END VSS
   PIN VDD
@@ -1441,51 +1441,51 @@ MACRO smd_tile
     USE POWER ;
     PORT
       LAYER M6 ;
-        RECT  0.54 93.093 66.042 93.381 ;
-        RECT  0.54 87.693 66.042 87.981 ;
-        RECT  0.54 82.293 66.042 82.581 ;
-        RECT  0.54 76.893 66.042 77.181 ;
-        RECT  0.54 71.493 66.042 71.781 ;
-        RECT  0.54 66.093 66.042 66.381 ;
-        RECT  0.54 60.693 66.042 60.981 ;
-        RECT  0.54 55.293 66.042 55.581 ;
-        RECT  0.54 49.893 66.042 50.181 ;
-        RECT  0.54 44.493 66.042 44.781 ;
-        RECT  0.54 39.093 66.042 39.381 ;
-        RECT  0.54 33.693 66.042 33.981 ;
-        RECT  0.54 28.293 66.042 28.581 ;
-        RECT  0.54 22.893 66.042 23.181 ;
-        RECT  0.54 17.493 66.042 17.781 ;
-        RECT  0.54 12.093 66.042 12.381 ;
-        RECT  0.54 6.693 66.042 6.981 ;
-        RECT  0.54 1.293 66.042 1.581 ;
+        RECT  0.27 93.093 67.068 93.381 ;
+        RECT  0.27 87.693 67.068 87.981 ;
+        RECT  0.27 82.293 67.068 82.581 ;
+        RECT  0.27 76.893 67.068 77.181 ;
+        RECT  0.27 71.493 67.068 71.781 ;
+        RECT  0.27 66.093 67.068 66.381 ;
+        RECT  0.27 60.693 67.068 60.981 ;
+        RECT  0.27 55.293 67.068 55.581 ;
+        RECT  0.27 49.893 67.068 50.181 ;
+        RECT  0.27 44.493 67.068 44.781 ;
+        RECT  0.27 39.093 67.068 39.381 ;
+        RECT  0.27 33.693 67.068 33.981 ;
+        RECT  0.27 28.293 67.068 28.581 ;
+        RECT  0.27 22.893 67.068 23.181 ;
+        RECT  0.27 17.493 67.068 17.781 ;
+        RECT  0.27 12.093 67.068 12.381 ;
+        RECT  0.27 6.693 67.068 6.981 ;
+        RECT  0.27 1.293 67.068 1.581 ;
     END
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0.535 0.517 66.083 94.23 ;
+     RECT  0.27 0.517 67.068 94.23 ;
     LAYER LVTP ;
-     RECT  0.535 0.517 66.083 94.23 ;
+     RECT  0.27 0.517 67.068 94.23 ;
     LAYER RVTN ;
-     RECT  0.535 0.517 66.083 94.23 ;
+     RECT  0.27 0.517 67.068 94.23 ;
     LAYER RVTP ;
-     RECT  0.535 0.517 66.083 94.23 ;
+     RECT  0.27 0.517 67.068 94.23 ;
     LAYER SLVTN ;
-     RECT  0.535 0.517 66.083 94.23 ;
+     RECT  0.27 0.517 67.068 94.23 ;
     LAYER SLVTP ;
-     RECT  0.535 0.517 66.083 94.23 ;
+     RECT  0.27 0.517 67.068 94.23 ;
     LAYER M1 ;
-     RECT  0.535 0.517 66.083 94.23 ;
+     RECT  0.27 0.517 67.068 94.23 ;
     LAYER M2 ;
-     RECT  0.535 0.517 66.083 94.23 ;
+     RECT  0.27 0.517 67.068 94.23 ;
     LAYER M3 ;
-     RECT  0.535 0.517 66.083 94.23 ;
+     RECT  0.27 0.517 67.068 94.23 ;
     LAYER M4 ;
-     RECT  0.535 0.517 66.083 94.23 ;
+     RECT  0.27 0.517 67.068 94.23 ;
     LAYER M5 ;
-     RECT  0.535 0.517 66.083 94.23 ;
+     RECT  0.27 0.517 67.068 94.23 ;
     LAYER M6 ;
-     RECT  0.535 0.517 66.083 94.23 ;
+     RECT  0.27 0.517 67.068 94.23 ;
   END
 END smd_tile
 END LIBRARY
