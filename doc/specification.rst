@@ -532,17 +532,21 @@ first placement at L = 40 had 3,397 um2 of cells and taps, which at 58% needs
 a core of 5,857 um2. In the plan's proportions and in whole sites and rows
 that is 62.80 x 93.15 um, and with a margin of two rows the tile was
 63.88 x 94.23 um. Scan, port buffers, the tree and hold repair then added
-more than the plan's share, so the core was widened to 65.50 x 93.15 um and
-the tile is 66.58 x 94.23 um, with the same rows. It places at 57% and ends
-at 59% after routing. The tile's outline must stay within 6,350 um2, the
-outline that 58% utilization of its placed cells gives.
+more than the plan's share, so the core was widened to 65.50 x 93.15 um,
+with the same rows. With the flow's fixed environment the netlist grew by
+2.9%, and that core placed at 58.6% but ended at 60.3% after routing (run
+tile-10). The tile's outline must stay within 6,350 um2, the outline that
+58% utilization of its placed cells gives, so the tile is now the widest in
+whole sites within it: 67.338 x 94.230 um (6,345 um2), a core of
+66.798 x 93.15 um with two rows of margin above and below and one beside.
+It places at 57.4% and ends at 59.0% after routing (run tile-11).
 
 The eight tiles stand as four columns and two rows in the west 60% of the die.
 The 10 um spine channel runs west to east between the rows, and the channels
 between columns are 8 um wide and carry routing only. Lower tiles are placed R0
 with their pin edge up, and upper tiles are mirrored (MX) so that their pin edge
 faces down. Column c, counted from the west, holds tile 2c in the lower row
-and tile 2c+1 in the upper row. The array is about 4 x 66.6 + 3 x 8.2 = 291 um
+and tile 2c+1 in the upper row. The array is about 4 x 67.3 + 3 x 8.3 = 294 um
 wide and 2 x 94.2 + 10 = 198 um high.
 
 The die is an L in a bounding box of 506.7 x 202.8 um (2.5:1), set by the tile
