@@ -6,12 +6,12 @@
 # it on or off.
 set -eu
 
-flow=$(cd "$(dirname "$0")" && pwd)
+flow=$(cd "$(dirname "$0")" && pwd -P)
 root=$(dirname "$flow")
 
 stage_variables="
 ABC_SCRIPT AREA CELL_LEFS CHAINS CHAINS_PER_LEVEL CLOCK_BRANCH_BUFFER
-CLOCK_BUFFERS CLOCK_DELAY_BUFFER CLOCK_ROOT_BUFFER CORNER CORNER_LIBS DAMAGE
+CLOCK_BUFFERS CLOCK_DELAY_BUFFER CLOCK_ROOT_BUFFER CLOCK_TRIM CORNER CORNER_LIBS DAMAGE
 DATABASE DESIGN DONT_USE FAST_LIBS FILL_CELLS FLAT_TABLE FLOP_LIB GDS_ALLOW_EMPTY
 HOLD_BUFFERS HOLD_MARGIN IMAGE INPUT KEEP_TARGET MAX_ROUTING_LAYER
 MIN_CLOCK_LAYER MIN_ROUTING_LAYER MODE NETLIST OUTPUT OUT_DIR PARAMETERS
@@ -72,6 +72,33 @@ for name in $stage_variables; do
         set -- "$name=$value" "$@"
     fi
 done
+# working folder
+# The length of the working folder's path moved the top's netlist: Yosys
+# gave one netlist from a clone at a path of 23 characters and another from
+# one of 55, the same two again when the output folder's name changed
+# length instead, and the first one from both clones once each ran in a
+# folder of equal length (run top-15). Each tool therefore runs in a fresh
+# folder of fixed length under /tmp whose entries are links to those of the
+# checkout, and relative paths reach the same files. Callers run it from
+# the checkout's root.
+here=$(pwd -P)
+if [ "$here" != "$root" ]; then
+    echo "flow/tool.sh: run from $here, not from the checkout's root $root" >&2
+    exit 2
+fi
+work=$(mktemp -d /tmp/hailar-tool.XXXXXXXX)
+trap 'rm -rf "$work"' EXIT
+trap 'exit 129' HUP
+trap 'exit 130' INT
+trap 'exit 143' TERM
+for entry in "$root"/* "$root"/.[!.]*; do
+    [ -e "$entry" ] || [ -L "$entry" ] || continue
+    ln -s "$entry" "$work/"
+done
+cd "$work"
+
 # Standard input is closed as well: with a pipe there in place of /dev/null,
 # the tile's netlist had 25,008 cells against 25,318.
-exec env -i "$@" < /dev/null
+status=0
+env -i "$@" < /dev/null || status=$?
+exit $status
