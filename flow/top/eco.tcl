@@ -3,18 +3,29 @@ source flow/top/corners.tcl
 source flow/top/leaves.tcl
 source flow/router.tcl
 
-read_db $::env(OUT_DIR)/routed.odb
+# A pass reads INPUT and SPEF and writes OUTPUT, with its parasitics, DRC
+# report and summary beside it under the same stem. The first pass on the
+# routed database trims the clock (CLOCK_TRIM = 1) and repairs; the second
+# pass on the first one's extracted result repairs only. In run top-15 the
+# first pass took 3 delay buffers off the trunk and fed 5 port leaves anew;
+# its repair, which sees the edited clock nets only estimated, found 5
+# endpoints within its hold margin, and after routing and extraction the
+# feeder's port registers missed hold by up to 6.4 ps at FF (the sign-off
+# of the second clone's build: -4.7 ps on in_erasure[1]). With the clock
+# unchanged, the second pass repairs on extracted parasitics.
+set stem [file rootname $::env(OUTPUT)]
+read_db $::env(INPUT)
 set block [ord::get_db_block]
 set_parasitic_model
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells $::env(REPAIR_DONT_USE)]
-read_spef -corner slow $::env(OUT_DIR)/routed.spef
-read_spef -corner fast $::env(OUT_DIR)/routed.spef
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
 read_stage_constraints
-read_spef -corner slow $::env(OUT_DIR)/routed.spef
-read_spef -corner fast $::env(OUT_DIR)/routed.spef
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
 puts "eco: [keep_input_nets] input port nets kept from repair"
 set before [report_corners "before eco"]
 
@@ -82,14 +93,19 @@ proc trunk_plan {window} {
     return $plan
 }
 
-set trims [trunk_plan 90e-12]
-set arrivals [register_arrivals]
-set port_names [lmap name [port_clock_pins] {
-    if {![dict exists $arrivals $name]} continue
-    set name
-}]
-set port_offsets [port_leaf_offsets $port_names]
-set port_steps [port_leaf_steps $port_offsets 20e-12]
+if {$::env(CLOCK_TRIM)} {
+    set trims [trunk_plan 90e-12]
+    set arrivals [register_arrivals]
+    set port_names [lmap name [port_clock_pins] {
+        if {![dict exists $arrivals $name]} continue
+        set name
+    }]
+    set port_offsets [port_leaf_offsets $port_names]
+    set port_steps [port_leaf_steps $port_offsets 20e-12]
+} else {
+    set trims {}
+    set port_steps {}
+}
 
 # late port leaves
 # A port leaf that is late beyond its window and takes no step above, since
@@ -149,8 +165,12 @@ proc reparent_steps {offsets steps window reach} {
     }
     return $reparents
 }
-set reparents [reparent_steps $port_offsets $port_steps 20e-12 [expr {40 * [$block getDbUnitsPerMicron]}]]
-puts "trim: port leaves [port_leaf_spread $port_offsets], [llength $port_steps] steps"
+if {$::env(CLOCK_TRIM)} {
+    set reparents [reparent_steps $port_offsets $port_steps 20e-12 [expr {40 * [$block getDbUnitsPerMicron]}]]
+    puts "trim: port leaves [port_leaf_spread $port_offsets], [llength $port_steps] steps"
+} else {
+    set reparents {}
+}
 
 # The round runs only where the extracted layout misses setup, hold or a
 # slew limit at either corner. Otherwise the routed database passes on
@@ -265,7 +285,7 @@ if {$missed} {
     # again.
     set_thread_count $::env(ROUTE_THREADS)
     utl::teeStringBegin
-    set routed [expr {![catch {detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]}]
+    set routed [expr {![catch {detailed_route -output_drc ${stem}_drc.rpt -droute_end_iter 64 -verbose 1} message]}]
     set output [utl::teeStringEnd]
     if {!$routed && [string match *DRT-1231* $message]} {
         set pin ""
@@ -297,7 +317,7 @@ if {$missed} {
                 odb::dbWire_destroy [$net getWire]
             }
             puts "eco: the router stopped at $pin, [dict size $nets] nets around it are routed again"
-            set routed [expr {![catch {detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]}]
+            set routed [expr {![catch {detailed_route -output_drc ${stem}_drc.rpt -droute_end_iter 64 -verbose 1} message]}]
         }
     }
     if {!$routed} {
@@ -311,28 +331,28 @@ if {$missed} {
             incr count
         }
         puts "eco: the router stopped on $message, $count nets are routed again"
-        detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+        detailed_route -output_drc ${stem}_drc.rpt -droute_end_iter 64 -verbose 1
     }
     set_thread_count $::env(THREADS)
     set violations [detailed_route_num_drvs]
-    write_db $::env(OUT_DIR)/eco.odb
+    write_db $::env(OUTPUT)
 
     # extraction after the database is written, since it drops the
     # router's patches
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(OUT_DIR)/eco.spef
-    read_spef -corner slow $::env(OUT_DIR)/eco.spef
-    read_spef -corner fast $::env(OUT_DIR)/eco.spef
+    write_spef $stem.spef
+    read_spef -corner slow $stem.spef
+    read_spef -corner fast $stem.spef
     set after [report_corners "after eco"]
 } else {
-    write_db $::env(OUT_DIR)/eco.odb
-    file copy -force $::env(OUT_DIR)/routed.spef $::env(OUT_DIR)/eco.spef
+    write_db $::env(OUTPUT)
+    file copy -force $::env(SPEF) $stem.spef
     set violations 0
     set after "unchanged"
 }
 
-set report [open $::env(OUT_DIR)/eco_summary.txt w]
+set report [open ${stem}_summary.txt w]
 puts $report "before: $before"
 puts $report "after: $after, drc $violations"
 close $report

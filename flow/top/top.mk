@@ -184,9 +184,15 @@ $(TOP)/eco.hash: $(TOP)/routed.odb FORCE
 	  $(TOP_CORNERS_TEXT) $(ROUTE_ADJUSTMENT) $(TOP_ROUTE_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_CLOCK_DELAY_BUFFER) \
 	  $(TOP_CLOCK_BUFFERS))
 
+# The second pass repairs what the first left, on its extracted layout and
+# without touching the clock (see flow/top/eco.tcl).
 $(TOP)/eco.odb: $(TOP)/eco.hash | $(SLOW_LIBS) $(FAST_LIBS)
 	$(TOP_ENV) $(TOP_CORNERS_ENV) $(TOP_ROUTE_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  INPUT=$(TOP)/routed.odb SPEF=$(TOP)/routed.spef OUTPUT=$(TOP)/eco_first.odb CLOCK_TRIM=1 \
 	  $(OPENROAD) -exit -log $(TOP)/eco.log flow/top/eco.tcl
+	$(TOP_ENV) $(TOP_CORNERS_ENV) $(TOP_ROUTE_ENV) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	  INPUT=$(TOP)/eco_first.odb SPEF=$(TOP)/eco_first.spef OUTPUT=$(TOP)/eco.odb CLOCK_TRIM=0 \
+	  $(OPENROAD) -exit -log $(TOP)/eco_second.log flow/top/eco.tcl
 
 # threshold swaps
 # Paths that still miss setup in functional mode after the ECO take faster
