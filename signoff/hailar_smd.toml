@@ -90,228 +90,228 @@ output_ns = [0.0, 4.0]
 # copied here unchanged.
 [power]
 sources.VDD = [
-  ["M9", 34.026, 44.480],
-  ["M9", 34.026, 46.480],
-  ["M9", 34.026, 48.480],
-  ["M9", 34.026, 50.480],
-  ["M9", 34.026, 52.480],
-  ["M9", 34.026, 94.480],
-  ["M9", 34.026, 96.480],
-  ["M9", 34.026, 98.480],
-  ["M9", 34.026, 100.480],
-  ["M9", 34.026, 102.480],
-  ["M9", 34.026, 144.480],
-  ["M9", 34.026, 146.480],
-  ["M9", 34.026, 148.480],
-  ["M9", 34.026, 150.480],
-  ["M9", 34.026, 152.480],
-  ["M9", 84.026, 44.480],
-  ["M9", 84.026, 46.480],
-  ["M9", 84.026, 48.480],
-  ["M9", 84.026, 50.480],
-  ["M9", 84.026, 52.480],
-  ["M9", 84.026, 94.480],
-  ["M9", 84.026, 96.480],
-  ["M9", 84.026, 98.480],
-  ["M9", 84.026, 100.480],
-  ["M9", 84.026, 102.480],
-  ["M9", 84.026, 144.480],
-  ["M9", 84.026, 146.480],
-  ["M9", 84.026, 148.480],
-  ["M9", 84.026, 150.480],
-  ["M9", 84.026, 152.480],
-  ["M9", 134.026, 44.480],
-  ["M9", 134.026, 46.480],
-  ["M9", 134.026, 48.480],
-  ["M9", 134.026, 50.480],
-  ["M9", 134.026, 52.480],
-  ["M9", 134.026, 94.480],
-  ["M9", 134.026, 96.480],
-  ["M9", 134.026, 98.480],
-  ["M9", 134.026, 100.480],
-  ["M9", 134.026, 102.480],
-  ["M9", 134.026, 144.480],
-  ["M9", 134.026, 146.480],
-  ["M9", 134.026, 148.480],
-  ["M9", 134.026, 150.480],
-  ["M9", 134.026, 152.480],
-  ["M9", 184.026, 44.480],
-  ["M9", 184.026, 46.480],
-  ["M9", 184.026, 48.480],
-  ["M9", 184.026, 50.480],
-  ["M9", 184.026, 52.480],
-  ["M9", 184.026, 94.480],
-  ["M9", 184.026, 96.480],
-  ["M9", 184.026, 98.480],
-  ["M9", 184.026, 100.480],
-  ["M9", 184.026, 102.480],
-  ["M9", 184.026, 144.480],
-  ["M9", 184.026, 146.480],
-  ["M9", 184.026, 148.480],
-  ["M9", 184.026, 150.480],
-  ["M9", 184.026, 152.480],
-  ["M9", 234.026, 44.480],
-  ["M9", 234.026, 46.480],
-  ["M9", 234.026, 48.480],
-  ["M9", 234.026, 50.480],
-  ["M9", 234.026, 52.480],
-  ["M9", 234.026, 94.480],
-  ["M9", 234.026, 96.480],
-  ["M9", 234.026, 98.480],
-  ["M9", 234.026, 100.480],
-  ["M9", 234.026, 102.480],
-  ["M9", 234.026, 144.480],
-  ["M9", 234.026, 146.480],
-  ["M9", 234.026, 148.480],
-  ["M9", 234.026, 150.480],
-  ["M9", 234.026, 152.480],
-  ["M9", 284.026, 44.480],
-  ["M9", 284.026, 46.480],
-  ["M9", 284.026, 48.480],
-  ["M9", 284.026, 50.480],
-  ["M9", 284.026, 52.480],
-  ["M9", 284.026, 94.480],
-  ["M9", 284.026, 96.480],
-  ["M9", 284.026, 98.480],
-  ["M9", 284.026, 100.480],
-  ["M9", 284.026, 102.480],
-  ["M9", 284.026, 144.480],
-  ["M9", 284.026, 146.480],
-  ["M9", 284.026, 148.480],
-  ["M9", 284.026, 150.480],
-  ["M9", 284.026, 152.480],
-  ["M9", 334.026, 44.480],
-  ["M9", 334.026, 46.480],
-  ["M9", 334.026, 48.480],
-  ["M9", 334.026, 50.480],
-  ["M9", 334.026, 52.480],
-  ["M9", 384.026, 44.480],
-  ["M9", 384.026, 46.480],
-  ["M9", 384.026, 48.480],
-  ["M9", 384.026, 50.480],
-  ["M9", 384.026, 52.480],
-  ["M9", 434.026, 44.480],
-  ["M9", 434.026, 46.480],
-  ["M9", 434.026, 48.480],
-  ["M9", 434.026, 50.480],
-  ["M9", 434.026, 52.480],
-  ["M9", 484.026, 44.480],
-  ["M9", 484.026, 46.480],
-  ["M9", 484.026, 48.480],
-  ["M9", 484.026, 50.480],
-  ["M9", 484.026, 52.480],
+  ["M9", 35.538, 44.480],
+  ["M9", 35.538, 46.480],
+  ["M9", 35.538, 48.480],
+  ["M9", 35.538, 50.480],
+  ["M9", 35.538, 52.480],
+  ["M9", 35.538, 94.480],
+  ["M9", 35.538, 96.480],
+  ["M9", 35.538, 98.480],
+  ["M9", 35.538, 100.480],
+  ["M9", 35.538, 102.480],
+  ["M9", 35.538, 144.480],
+  ["M9", 35.538, 146.480],
+  ["M9", 35.538, 148.480],
+  ["M9", 35.538, 150.480],
+  ["M9", 35.538, 152.480],
+  ["M9", 85.538, 44.480],
+  ["M9", 85.538, 46.480],
+  ["M9", 85.538, 48.480],
+  ["M9", 85.538, 50.480],
+  ["M9", 85.538, 52.480],
+  ["M9", 85.538, 94.480],
+  ["M9", 85.538, 96.480],
+  ["M9", 85.538, 98.480],
+  ["M9", 85.538, 100.480],
+  ["M9", 85.538, 102.480],
+  ["M9", 85.538, 144.480],
+  ["M9", 85.538, 146.480],
+  ["M9", 85.538, 148.480],
+  ["M9", 85.538, 150.480],
+  ["M9", 85.538, 152.480],
+  ["M9", 135.538, 44.480],
+  ["M9", 135.538, 46.480],
+  ["M9", 135.538, 48.480],
+  ["M9", 135.538, 50.480],
+  ["M9", 135.538, 52.480],
+  ["M9", 135.538, 94.480],
+  ["M9", 135.538, 96.480],
+  ["M9", 135.538, 98.480],
+  ["M9", 135.538, 100.480],
+  ["M9", 135.538, 102.480],
+  ["M9", 135.538, 144.480],
+  ["M9", 135.538, 146.480],
+  ["M9", 135.538, 148.480],
+  ["M9", 135.538, 150.480],
+  ["M9", 135.538, 152.480],
+  ["M9", 185.538, 44.480],
+  ["M9", 185.538, 46.480],
+  ["M9", 185.538, 48.480],
+  ["M9", 185.538, 50.480],
+  ["M9", 185.538, 52.480],
+  ["M9", 185.538, 94.480],
+  ["M9", 185.538, 96.480],
+  ["M9", 185.538, 98.480],
+  ["M9", 185.538, 100.480],
+  ["M9", 185.538, 102.480],
+  ["M9", 185.538, 144.480],
+  ["M9", 185.538, 146.480],
+  ["M9", 185.538, 148.480],
+  ["M9", 185.538, 150.480],
+  ["M9", 185.538, 152.480],
+  ["M9", 235.538, 44.480],
+  ["M9", 235.538, 46.480],
+  ["M9", 235.538, 48.480],
+  ["M9", 235.538, 50.480],
+  ["M9", 235.538, 52.480],
+  ["M9", 235.538, 94.480],
+  ["M9", 235.538, 96.480],
+  ["M9", 235.538, 98.480],
+  ["M9", 235.538, 100.480],
+  ["M9", 235.538, 102.480],
+  ["M9", 235.538, 144.480],
+  ["M9", 235.538, 146.480],
+  ["M9", 235.538, 148.480],
+  ["M9", 235.538, 150.480],
+  ["M9", 235.538, 152.480],
+  ["M9", 285.538, 44.480],
+  ["M9", 285.538, 46.480],
+  ["M9", 285.538, 48.480],
+  ["M9", 285.538, 50.480],
+  ["M9", 285.538, 52.480],
+  ["M9", 285.538, 94.480],
+  ["M9", 285.538, 96.480],
+  ["M9", 285.538, 98.480],
+  ["M9", 285.538, 100.480],
+  ["M9", 285.538, 102.480],
+  ["M9", 285.538, 144.480],
+  ["M9", 285.538, 146.480],
+  ["M9", 285.538, 148.480],
+  ["M9", 285.538, 150.480],
+  ["M9", 285.538, 152.480],
+  ["M9", 335.538, 44.480],
+  ["M9", 335.538, 46.480],
+  ["M9", 335.538, 48.480],
+  ["M9", 335.538, 50.480],
+  ["M9", 335.538, 52.480],
+  ["M9", 385.538, 44.480],
+  ["M9", 385.538, 46.480],
+  ["M9", 385.538, 48.480],
+  ["M9", 385.538, 50.480],
+  ["M9", 385.538, 52.480],
+  ["M9", 435.538, 44.480],
+  ["M9", 435.538, 46.480],
+  ["M9", 435.538, 48.480],
+  ["M9", 435.538, 50.480],
+  ["M9", 435.538, 52.480],
+  ["M9", 485.538, 44.480],
+  ["M9", 485.538, 46.480],
+  ["M9", 485.538, 48.480],
+  ["M9", 485.538, 50.480],
+  ["M9", 485.538, 52.480],
 ]
 sources.VSS = [
-  ["M9", 21.526, 31.980],
-  ["M9", 21.526, 33.980],
-  ["M9", 21.526, 35.980],
-  ["M9", 21.526, 37.980],
-  ["M9", 21.526, 39.980],
-  ["M9", 21.526, 81.980],
-  ["M9", 21.526, 83.980],
-  ["M9", 21.526, 85.980],
-  ["M9", 21.526, 87.980],
-  ["M9", 21.526, 89.980],
-  ["M9", 21.526, 131.980],
-  ["M9", 21.526, 133.980],
-  ["M9", 21.526, 135.980],
-  ["M9", 21.526, 137.980],
-  ["M9", 21.526, 139.980],
-  ["M9", 71.526, 31.980],
-  ["M9", 71.526, 33.980],
-  ["M9", 71.526, 35.980],
-  ["M9", 71.526, 37.980],
-  ["M9", 71.526, 39.980],
-  ["M9", 71.526, 81.980],
-  ["M9", 71.526, 83.980],
-  ["M9", 71.526, 85.980],
-  ["M9", 71.526, 87.980],
-  ["M9", 71.526, 89.980],
-  ["M9", 71.526, 131.980],
-  ["M9", 71.526, 133.980],
-  ["M9", 71.526, 135.980],
-  ["M9", 71.526, 137.980],
-  ["M9", 71.526, 139.980],
-  ["M9", 121.526, 31.980],
-  ["M9", 121.526, 33.980],
-  ["M9", 121.526, 35.980],
-  ["M9", 121.526, 37.980],
-  ["M9", 121.526, 39.980],
-  ["M9", 121.526, 81.980],
-  ["M9", 121.526, 83.980],
-  ["M9", 121.526, 85.980],
-  ["M9", 121.526, 87.980],
-  ["M9", 121.526, 89.980],
-  ["M9", 121.526, 131.980],
-  ["M9", 121.526, 133.980],
-  ["M9", 121.526, 135.980],
-  ["M9", 121.526, 137.980],
-  ["M9", 121.526, 139.980],
-  ["M9", 171.526, 31.980],
-  ["M9", 171.526, 33.980],
-  ["M9", 171.526, 35.980],
-  ["M9", 171.526, 37.980],
-  ["M9", 171.526, 39.980],
-  ["M9", 171.526, 81.980],
-  ["M9", 171.526, 83.980],
-  ["M9", 171.526, 85.980],
-  ["M9", 171.526, 87.980],
-  ["M9", 171.526, 89.980],
-  ["M9", 171.526, 131.980],
-  ["M9", 171.526, 133.980],
-  ["M9", 171.526, 135.980],
-  ["M9", 171.526, 137.980],
-  ["M9", 171.526, 139.980],
-  ["M9", 221.526, 31.980],
-  ["M9", 221.526, 33.980],
-  ["M9", 221.526, 35.980],
-  ["M9", 221.526, 37.980],
-  ["M9", 221.526, 39.980],
-  ["M9", 221.526, 81.980],
-  ["M9", 221.526, 83.980],
-  ["M9", 221.526, 85.980],
-  ["M9", 221.526, 87.980],
-  ["M9", 221.526, 89.980],
-  ["M9", 221.526, 131.980],
-  ["M9", 221.526, 133.980],
-  ["M9", 221.526, 135.980],
-  ["M9", 221.526, 137.980],
-  ["M9", 221.526, 139.980],
-  ["M9", 271.526, 31.980],
-  ["M9", 271.526, 33.980],
-  ["M9", 271.526, 35.980],
-  ["M9", 271.526, 37.980],
-  ["M9", 271.526, 39.980],
-  ["M9", 271.526, 81.980],
-  ["M9", 271.526, 83.980],
-  ["M9", 271.526, 85.980],
-  ["M9", 271.526, 87.980],
-  ["M9", 271.526, 89.980],
-  ["M9", 271.526, 131.980],
-  ["M9", 271.526, 133.980],
-  ["M9", 271.526, 135.980],
-  ["M9", 271.526, 137.980],
-  ["M9", 271.526, 139.980],
-  ["M9", 321.526, 31.980],
-  ["M9", 321.526, 33.980],
-  ["M9", 321.526, 35.980],
-  ["M9", 321.526, 37.980],
-  ["M9", 321.526, 39.980],
-  ["M9", 371.526, 31.980],
-  ["M9", 371.526, 33.980],
-  ["M9", 371.526, 35.980],
-  ["M9", 371.526, 37.980],
-  ["M9", 371.526, 39.980],
-  ["M9", 421.526, 31.980],
-  ["M9", 421.526, 33.980],
-  ["M9", 421.526, 35.980],
-  ["M9", 421.526, 37.980],
-  ["M9", 421.526, 39.980],
-  ["M9", 471.526, 31.980],
-  ["M9", 471.526, 33.980],
-  ["M9", 471.526, 35.980],
-  ["M9", 471.526, 37.980],
-  ["M9", 471.526, 39.980],
+  ["M9", 23.038, 31.980],
+  ["M9", 23.038, 33.980],
+  ["M9", 23.038, 35.980],
+  ["M9", 23.038, 37.980],
+  ["M9", 23.038, 39.980],
+  ["M9", 23.038, 81.980],
+  ["M9", 23.038, 83.980],
+  ["M9", 23.038, 85.980],
+  ["M9", 23.038, 87.980],
+  ["M9", 23.038, 89.980],
+  ["M9", 23.038, 131.980],
+  ["M9", 23.038, 133.980],
+  ["M9", 23.038, 135.980],
+  ["M9", 23.038, 137.980],
+  ["M9", 23.038, 139.980],
+  ["M9", 73.038, 31.980],
+  ["M9", 73.038, 33.980],
+  ["M9", 73.038, 35.980],
+  ["M9", 73.038, 37.980],
+  ["M9", 73.038, 39.980],
+  ["M9", 73.038, 81.980],
+  ["M9", 73.038, 83.980],
+  ["M9", 73.038, 85.980],
+  ["M9", 73.038, 87.980],
+  ["M9", 73.038, 89.980],
+  ["M9", 73.038, 131.980],
+  ["M9", 73.038, 133.980],
+  ["M9", 73.038, 135.980],
+  ["M9", 73.038, 137.980],
+  ["M9", 73.038, 139.980],
+  ["M9", 123.038, 31.980],
+  ["M9", 123.038, 33.980],
+  ["M9", 123.038, 35.980],
+  ["M9", 123.038, 37.980],
+  ["M9", 123.038, 39.980],
+  ["M9", 123.038, 81.980],
+  ["M9", 123.038, 83.980],
+  ["M9", 123.038, 85.980],
+  ["M9", 123.038, 87.980],
+  ["M9", 123.038, 89.980],
+  ["M9", 123.038, 131.980],
+  ["M9", 123.038, 133.980],
+  ["M9", 123.038, 135.980],
+  ["M9", 123.038, 137.980],
+  ["M9", 123.038, 139.980],
+  ["M9", 173.038, 31.980],
+  ["M9", 173.038, 33.980],
+  ["M9", 173.038, 35.980],
+  ["M9", 173.038, 37.980],
+  ["M9", 173.038, 39.980],
+  ["M9", 173.038, 81.980],
+  ["M9", 173.038, 83.980],
+  ["M9", 173.038, 85.980],
+  ["M9", 173.038, 87.980],
+  ["M9", 173.038, 89.980],
+  ["M9", 173.038, 131.980],
+  ["M9", 173.038, 133.980],
+  ["M9", 173.038, 135.980],
+  ["M9", 173.038, 137.980],
+  ["M9", 173.038, 139.980],
+  ["M9", 223.038, 31.980],
+  ["M9", 223.038, 33.980],
+  ["M9", 223.038, 35.980],
+  ["M9", 223.038, 37.980],
+  ["M9", 223.038, 39.980],
+  ["M9", 223.038, 81.980],
+  ["M9", 223.038, 83.980],
+  ["M9", 223.038, 85.980],
+  ["M9", 223.038, 87.980],
+  ["M9", 223.038, 89.980],
+  ["M9", 223.038, 131.980],
+  ["M9", 223.038, 133.980],
+  ["M9", 223.038, 135.980],
+  ["M9", 223.038, 137.980],
+  ["M9", 223.038, 139.980],
+  ["M9", 273.038, 31.980],
+  ["M9", 273.038, 33.980],
+  ["M9", 273.038, 35.980],
+  ["M9", 273.038, 37.980],
+  ["M9", 273.038, 39.980],
+  ["M9", 273.038, 81.980],
+  ["M9", 273.038, 83.980],
+  ["M9", 273.038, 85.980],
+  ["M9", 273.038, 87.980],
+  ["M9", 273.038, 89.980],
+  ["M9", 273.038, 131.980],
+  ["M9", 273.038, 133.980],
+  ["M9", 273.038, 135.980],
+  ["M9", 273.038, 137.980],
+  ["M9", 273.038, 139.980],
+  ["M9", 323.038, 31.980],
+  ["M9", 323.038, 33.980],
+  ["M9", 323.038, 35.980],
+  ["M9", 323.038, 37.980],
+  ["M9", 323.038, 39.980],
+  ["M9", 373.038, 31.980],
+  ["M9", 373.038, 33.980],
+  ["M9", 373.038, 35.980],
+  ["M9", 373.038, 37.980],
+  ["M9", 373.038, 39.980],
+  ["M9", 423.038, 31.980],
+  ["M9", 423.038, 33.980],
+  ["M9", 423.038, 35.980],
+  ["M9", 423.038, 37.980],
+  ["M9", 423.038, 39.980],
+  ["M9", 473.038, 31.980],
+  ["M9", 473.038, 33.980],
+  ["M9", 473.038, 35.980],
+  ["M9", 473.038, 37.980],
+  ["M9", 473.038, 39.980],
 ]
 
 [[rebuilt]]
