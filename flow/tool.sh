@@ -80,7 +80,10 @@ done
 # folder of equal length (run top-15). Each tool therefore runs in a fresh
 # folder of fixed length under /tmp whose entries are links to those of the
 # checkout, and relative paths reach the same files. Callers run it from
-# the checkout's root.
+# the checkout's root. This does not make the top's netlist independent of
+# the checkout's path: two clones at paths of 23 and 55 characters again
+# gave the two netlists (run top-16). The links' targets still reach a tool
+# that resolves them, as Tcl does for the scripts it opens.
 here=$(pwd -P)
 if [ "$here" != "$root" ]; then
     echo "flow/tool.sh: run from $here, not from the checkout's root $root" >&2

@@ -55,7 +55,7 @@ The netlist that Yosys hands to ABC already differs between the last
 three rows of the table, and one extra ``write_verilog`` in the script moved the count (25,318
 to 25,305), so Yosys's own passes break ties by heap layout, which the
 environment's size and content shift. The top's netlist (8,352 cells) did
-not move.
+not move in these experiments (but see The working folder below).
 
 OpenROAD
 --------
@@ -97,6 +97,25 @@ with two extra variables, and tile synthesis gave 25,318 cells under a
 caller's home of 30 characters, ``LANG=en_US.UTF-8`` and an extra
 variable. The wrapper was seen to stop on a script that reads a new
 variable, on a variable read by a computed name, and on an unknown tool.
+
+The working folder
+------------------
+
+Later, in run top-15, two clean clones at paths of 23 and 55 characters
+gave the same tile but two top netlists (8,277 and 8,352 cells), although
+every tool already ran in the fixed environment. Their synthesis logs
+part first in OPT_MERGE after the adder mapping (``Computing hashes of
+10081 cells`` against ``10101``). The top's synthesis, run by hand with an
+output folder of another length, gave clone B's netlist in clone A and
+clone A's in clone B; from two folders of equal length whose entries link
+to the two clones, both gave one netlist. So the lengths of the strings
+that Yosys holds (here the working folder's path) move the top's result
+as the home's length moved the tile's, and the finding above that the
+path's length does not matter held for the tile's synthesis only. Since
+commit 6e56112 ``flow/tool.sh`` runs every tool in a fresh folder of fixed
+length under ``/tmp`` whose entries link to the checkout's, and the top's
+synthesis then gave one netlist in both clones (*Top: two clones that
+parted in synthesis, and hold at FF after the ECO*).
 
 The trunk balance
 -----------------
