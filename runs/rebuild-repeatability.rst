@@ -113,9 +113,16 @@ that Yosys holds (here the working folder's path) move the top's result
 as the home's length moved the tile's, and the finding above that the
 path's length does not matter held for the tile's synthesis only. Since
 commit 6e56112 ``flow/tool.sh`` runs every tool in a fresh folder of fixed
-length under ``/tmp`` whose entries link to the checkout's, and the top's
+length under ``/tmp`` whose entries link to the checkout's. A hand-run
 synthesis then gave one netlist in both clones (*Top: two clones that
-parted in synthesis, and hold at FF after the ECO*).
+parted in synthesis, and hold at FF after the ECO*), but the whole flow in
+two new clones at paths of 23 and 55 characters gave the two netlists again
+(run top-16: 8,352 cells at ``/var/cache/hailar/r103a`` and 8,277 at the
+longer path). The links' targets still reach a tool that resolves them.
+From one folder with one output folder name, the top's synthesis repeated
+(eight runs, on Yosys's default thread count and on one thread, all 8,352
+cells). The top's netlist is therefore open to the lengths of the paths of
+the checkout and its build folder.
 
 The trunk balance
 -----------------
