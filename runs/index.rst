@@ -262,6 +262,39 @@ them has run.
      - 0
      - 1,779 own cells (sign-off)
      - 14,574 own, final
+   * - tile-11
+     - 0bdf5ac (stopped at the clock stage), 5559066, and 47dcee2 to 8cc638f in clean clones, all the same tile
+     - tile, widest outline within 6,350 um2, buffer at each scan input
+     - ECO (nothing to repair), GDS, views, sign-off (PASS once its views were committed)
+     - +4.6 (sign-off)
+     - 0
+     - +8.2 (FF, sign-off)
+     - 0
+     - 0
+     - 3,638
+     - 26,235 without taps and fill
+   * - top-15
+     - 5559066, two clean clones; tile-11 views
+     - top on the wider tile array
+     - swap and GDS; the clones' top netlists differed (8,277 and 8,352 cells); sign-off of clone B failed slack (hold at FF) and ir
+     - +8.3 (clone B, sign-off)
+     - 0
+     - -4.7 (FF, clone B, sign-off)
+     - 0
+     - 0
+     - 1,737 own cells (clone B, sign-off)
+     - 13,900 own, final (clone B)
+   * - top-16
+     - 47dcee2 (flow) to 8cc638f, clean clones; tile-11 views
+     - top, ECO in two passes, bump landings for the wider array
+     - ECO, second ECO pass, swap, GDS, views, sign-off (every group but rebuilt and record before its views were committed), make checks pass
+     - +12.7 (sign-off)
+     - 0
+     - +10.2 (FF, sign-off)
+     - 0
+     - 0
+     - 1,740 own cells (sign-off)
+     - 13,946 own, final
 
 Records: tile-01-first-placement, tile-02-template-length,
 tile-03-l40-placement, top-01-first-placement, tile-04-route-trial,
@@ -270,4 +303,5 @@ top-03-scan, top-04-clock-tree, top-05-route-proveout, top-06-final-outline,
 top-07-clock-tree-final-outline, top-08-route-final-views, top-09-grid-slew-ports,
 top-10-clock-trim, tile-09-budgets-reset-gates, top-11-port-leaves,
 top-12-west-branch, top-13-slvt-branch, release-1.0, rebuild-repeatability,
-release-1.0.1. Whole sign-off figures are in signoff.csv.
+release-1.0.1, tile-11-outline-scan-input, top-15-clone-paths-hold. Whole
+sign-off figures are in signoff.csv.
