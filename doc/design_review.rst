@@ -6,7 +6,7 @@ work began, by working concrete cases through it. The table keeps each fault
 that was shown with a failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. Rows 1 to 9 come
 from the first review of the plan and rows 10 to 13 from a second one. Rows 14
-to 25 are causes found in the implementation runs and releases that a
+to 29 are causes found in the implementation runs and releases that a
 review should have caught. Bench
 runs are named by their plusargs (``test=NAME``) in the top-level testbench.
 
@@ -273,6 +273,48 @@ runs are named by their plusargs (``test=NAME``) in the top-level testbench.
        second arc, and ``make view-compare`` also judges the top's ports at
        SS, TT and FF (part of ``make checks``).
      - ``make view-compare`` on run top-14 and tile-10.
+   * - 26
+     - The flow's repeatability was tried from clones at paths of 23 and 32
+       characters, which happened to give one top. At 23 and 55 characters
+       the top's Yosys netlist came out with 8,352 and 8,277 cells from one
+       RTL, in a fixed environment, since Yosys breaks ties by heap layout
+       and the paths' lengths shift it.
+     - serious
+     - Every tool runs in a fresh folder of fixed length whose entries link
+       to the checkout. That did not suffice; the top's netlist stays open
+       to the lengths of the checkout's and build folder's paths, and
+       releases are rebuilt at paths of the same lengths.
+     - Runs top-15 and top-16, and the release record of release 1.0.1.
+   * - 27
+     - The tile's scan chains began on the ``scan_in`` port nets
+       themselves, since ``buffer_ports`` passes over unread inputs. The
+       resizer adds no hold buffer behind an input port, so when a chain's
+       first flop was clocked late (a wider tile) it missed hold by 37.6 ps
+       at SS with nothing to mend it.
+     - serious
+     - Each ``scan_in`` enters through a buffer at its pin, as the top's
+       already did.
+     - Run tile-11 (the first attempt at commit 0bdf5ac and the build at
+       5559066).
+   * - 28
+     - The tile's outline was drawn from its placed area, and the
+       utilization check judges the final tile. The clock tree and hold
+       repair added 103 um2, and the routed tile of run tile-10 stood at
+       60.3% against 58% with a tolerance of 2.
+     - moderate
+     - The outline is the widest within the specification's 6,350 um2, so
+       that the placed and the routed tile both lie within the tolerance.
+     - ``make checks`` (tile_floorplan) on run tile-11: 57.4% placed, 59.0%
+       routed.
+   * - 29
+     - The top's ECO edits the clock tree and repairs hold in one pass,
+       while the edited clock nets are only estimated. After routing and
+       extraction the feeder's port registers missed hold by up to 6.4 ps
+       at FF (run top-15).
+     - serious
+     - A second ECO pass repairs on the first pass's extracted layout
+       without clock edits.
+     - Run top-16.
 
 The budgets that were recomputed and found sound are the widths of the
 interpolator sums, combined samples, scores (40,960 at L = 40 fits 17 bits) and

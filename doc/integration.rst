@@ -10,11 +10,13 @@ interface*. This document gives what is needed to place, connect, time and
 test the block.
 
 Figures come from the runs named beside them, on the RTL of commit 3735969.
-Release 1.0.1 (*Hailar-SMD release notes*) carries runs tile-10 and top-14,
-the top built on the tile views of run tile-10. The outline, the pins, the
-bump landings and the budgets are those of earlier runs and did not change
-with them, so figures of runs top-13 and tile-09 stand where they describe
-these.
+Release 1.0.1 (*Hailar-SMD release notes*) carries runs tile-11 and top-16,
+the top built on the tile views of run tile-11. The tile is wider than in
+earlier runs (67.338 um against 66.582), so the tile array, the south
+edge's pins, the SRAMs and the bump landings moved east; these figures are
+run top-16's. The die, the west and east pins and the budgets did not
+change, so figures of runs top-13 and tile-09 stand where they describe
+these; figures named by an earlier run were not measured again.
 
 Outline and orientation
 -----------------------
@@ -38,9 +40,9 @@ The block is an L. Its bounding box and notch are those of the final layout.
      - 102,751 um2
      - top-13
    * - Tiles
-     - eight of 66.582 x 94.230 um in four columns of two, with a spine
-       channel of 9.99 um between the rows and column channels of 8.15 um
-     - tile-09, top-13
+     - eight of 67.338 x 94.230 um in four columns of two, with a spine
+       channel of 9.99 um between the rows and column channels of 8.262 um
+     - tile-11, top-16
    * - SRAMs
      - two of 16.72 x 84 um in the region under the notch
      - top-13
@@ -142,16 +144,16 @@ corner.
        ``scan_in``, ``scan_out``
      - M5
      - 92
-     - x 302.076 to 503.484, under the notch
-     - 2.208 to 2.256
-     - top-13
+     - x 305.388 to 503.484, under the notch
+     - 2.160 to 2.208
+     - top-16
    * - M9 landings
      - ``VDD``, ``VSS`` (see Power)
      - M9
      - 22 and 22
      - over the whole L
      -
-     - top-13
+     - top-16
 
 Buses run from bit 0 upwards.
 
@@ -198,30 +200,30 @@ that mean counts against the adjacent block's side of the budget.
      - 144 east output registers, from the mean (ps)
      - Run
    * - SS (0.63 V, 100 C)
-     - 482.4
-     - +19.2 to +24.7
-     - -19.5 to +2.5
-     - top-14
+     - 490.8
+     - +17.1 to +35.0
+     - -18.6 to -0.4
+     - top-16
    * - TT (0.70 V, 25 C)
-     - 373.0
-     - +0.5 to +16.8
-     - -12.3 to +0.7
-     - top-14
+     - 376.0
+     - +10.0 to +22.1
+     - -10.7 to -0.9
+     - top-16
    * - FF (0.77 V, 0 C)
-     - 313.6
-     - -11.5 to +14.6
-     - -10.4 to +4.2
-     - top-14
+     - 313.4
+     - +6.0 to +14.9
+     - -6.2 to -0.7
+     - top-16
 
 These arrivals are those of the sign-off's port check, written by ``make
 top-port-spread`` (``port_spread_CORNER.txt``) on the final netlist of run
-top-14 with the tiles as their Liberty views of run tile-10 and the SRAMs as
+top-16 with the tiles as their Liberty views of run tile-11 and the SRAMs as
 the kit's view, the parasitics of the same corner and the function-mode
 constraints, one corner in each session. Each arrival is taken midway
 between its early and late value with the 5% derates and counts from the
 input of the stand-in driver at the pin (see below). The means leave out
 the tiles' and the SRAMs' clock pins. Every port register lies within
-24.7 ps of the mean, against 45.45 ps.
+35.0 ps of the mean, against 45.45 ps.
 
 The Liberty views count their arcs from the clock pin with an ideal edge,
 without derates or clock uncertainty, so the SoC's analysis must apply its
@@ -229,11 +231,14 @@ own. Their insertion delay, from the pin's edge to the registers' clock
 pins, is given below as the views' sessions measured it (``make
 top-views``, ``hailar_smd_CORNER_latency.txt``): derated, early for the
 earliest register and late for the latest, over the top's own registers.
-Both ends of every window are registers (at SS the earliest ``core_clk``
-register is ``u_seed.u_recip.quot_q_reg[11]`` and the latest
-``u_argmax.u_pair0.data_q_reg[4]``; for ``pclk``
-``u_apb_bus.prdata_q_reg[14]`` and ``u_apb_bus.req_addr_q_reg[10]``). The
-SoC's tree should be balanced to the means of the table above.
+At SS both ends of every window are registers (the earliest ``core_clk``
+register is ``u_seed.dc_b_q_reg[3]`` and the latest
+``u_argmax.u_pair0.data_q_reg[6]``; for ``pclk``
+``u_apb_bus.prdata_q_reg[21]`` and ``u_apb_bus.req_addr_q_reg[6]``). At TT
+and FF the earliest ``core_clk`` sink is a tile's clock pin with the
+tile's own tree counted (``u_tile6/core_clk``), and the latest
+``u_feeder.u_sector_ctl.ctl_window_q_reg[1]``. The SoC's tree should be
+balanced to the means of the table above.
 
 .. list-table::
    :header-rows: 1
@@ -243,40 +248,39 @@ SoC's tree should be balanced to the means of the table above.
      - ``pclk`` earliest, mean, latest (ps)
      - Run
    * - SS
-     - 379.4, 442.0, 525.9
-     - 459.9, 496.1, 532.2
-     - top-14
+     - 391.6, 446.6, 518.3
+     - 448.5, 484.7, 521.0
+     - top-16
    * - TT
-     - 300.5, 349.9, 424.8
-     - 336.4, 362.3, 388.8
-     - top-14
+     - 308.0, 350.6, 399.3
+     - 328.5, 354.5, 381.3
+     - top-16
    * - FF
-     - 256.3, 298.3, 367.4
-     - 263.6, 283.4, 304.0
-     - top-14
+     - 253.9, 296.6, 338.6
+     - 257.9, 277.9, 299.0
+     - top-16
 
 The views also carry the tree's shortest and longest paths on each clock
 pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, taken from the
 view's session without derates. The model that ``write_timing_model``
 writes picks the earliest sink with a tile's internal tree counted, but
-gives only the arrival at that tile's clock pin. In run top-14 at FF it
-gave 153.1 ps at ``u_tile1/core_clk``, where that sink lies at 265.2 ps
-with the tile's tree, and the views give the latter. At SS the shortest
-path ends at a register (``u_seed.u_recip.quot_q_reg[11]``, 398.2 ps) and
-the model agreed within 1.2 ps. Run top-13's views gave 258.6 ps at FF and
-the rebuild of release 1.0 129.1 ps. Those databases are gone, so the pins
-behind the two figures could not be examined.
+gives only the arrival at that tile's clock pin. In run top-16 at FF it
+gave 148.1 ps (rise) at ``u_tile6/core_clk``, where that sink lies at
+259.6 ps with the tile's tree, and the views give the latter. At SS the
+shortest rising path ends at a register (``u_seed.dc_b_q_reg[3]``,
+413.6 ps) and the model agreed within 1.4 ps. Run top-13's views gave
+258.6 ps at FF and the rebuild of release 1.0 129.1 ps. Those databases
+are gone, so the pins behind the two figures could not be examined.
 
 Each view was compared with OpenSTA on the same netlist and parasitics
 (``make view-compare``, part of ``make checks``): the setup and hold of
 every input and both clock-to-output arcs of every output, at SS, TT and FF,
 with the sign-off's driver, loads and derates applied to both. Every figure
 of the view must be within 2 ps of the analysis or pessimistic.
-On run top-14 every input and output lay between 0.5 ps optimistic and
-3.9 ps pessimistic at the three corners, and the tile's views at the
-tile's pins in the top between 0.4 ps optimistic and 2.5 ps pessimistic at
-SS and FF (``hold`` through ``res_data`` at SS within 0.4 ps), so no amount
-needs to be added to a view.
+On run top-16 every input and output lay between 0.5 ps optimistic and
+3.1 ps pessimistic at the three corners, and the tile's views at the
+tile's pins in the top between 0.3 ps optimistic and 2.3 ps pessimistic at
+SS and FF, so no amount needs to be added to a view.
 
 ``pclk`` has no phase relation to ``core_clk`` in function mode. The APB
 bridge passes every request and acknowledge through two-flop synchronizers,
@@ -292,8 +296,8 @@ time.
 The sign-off times the block with a ``BUFx4_ASAP7_75t_R`` driving every
 input, clocks included, and 4 fF on every output. The Liberty views are
 written without the driver, so the SoC's own driver counts in its analysis.
-``core_clk`` presents 24.1 fF and ``pclk`` 2.9 fF in the SS view of run
-top-14.
+``core_clk`` presents 24.8 fF and ``pclk`` 2.8 fF in the SS view of run
+top-16.
 
 Resets
 ------
@@ -456,14 +460,14 @@ along its strap.
      - Run
    * - ``VDD``
      - 22
-     - 34.026 to 484.026, every 50
-     - 48.48, 98.48 and 148.48 up to x = 284.026, 48.48 beyond it
-     - top-13
+     - 35.538 to 485.538, every 50
+     - 48.48, 98.48 and 148.48 up to x = 285.538, 48.48 beyond it
+     - top-16
    * - ``VSS``
      - 22
-     - 21.526 to 471.526, every 50
-     - 35.98, 85.98 and 135.98 up to x = 271.526, 35.98 beyond it
-     - top-13
+     - 23.038 to 473.038, every 50
+     - 35.98, 85.98 and 135.98 up to x = 273.038, 35.98 beyond it
+     - top-16
 
 A ``VDD`` landing sits over the west SRAM and a ``VSS`` landing over the
 east one. The 3% static IR-drop limit of each rail is split between the
@@ -726,14 +730,19 @@ and Liberty view come from the kit.
 Changes since release 1.0
 -------------------------
 
-The pins, the outline, the budgets and the function are unchanged. For the
-SoC the following changed in release 1.0.1 (runs tile-10 and top-14).
+The die, the west and east pins, the budgets and the function are
+unchanged. For the SoC the following changed in release 1.0.1 (runs tile-11
+and top-16).
 
 - The layouts are new. The flow now runs every tool in a fixed
   environment, which gave the tile 25,318 cells after synthesis (24,605 in
   run tile-09), and every view, netlist, GDS and SPEF changed with it.
+- The tile is 67.338 um wide (66.582 before), so that its routed
+  utilization stays within 2 points of the specification's 58%. The tile
+  array, the SRAMs, the south edge's pins (now from x = 305.388 um) and the
+  bump landings (1.5 um further east) moved with it.
 - The mean ``core_clk`` arrival at the top's registers rose from 456.8 to
-  482.4 ps at SS, from 351.8 to 373.0 ps at TT and from 294.1 to 313.6 ps at
+  490.8 ps at SS, from 351.8 to 376.0 ps at TT and from 294.1 to 313.4 ps at
   FF, so the SoC's tree must be balanced to the new means.
 - The views' clock-to-output arcs now agree with OpenSTA on the same
   netlist and parasitics, early and late, and no amounts need to be added
@@ -790,9 +799,11 @@ README lists the rest. Those that touch integration follow.
      - Effect on integration
      - Run
    * - The GDS, netlists and SPEF are not kept in the repository. The flow
-       gives them again, byte for byte in two clean clones on one machine,
-       but a machine of another CPU was not tried, and the machine that
-       built release 1.0 routed the tile differently from this one.
+       gives them again byte for byte from a clean clone whose checkout
+       and build folder paths have the lengths of the release build's; at
+       other lengths the top's synthesis can give another netlist (run
+       top-16). A machine of another CPU was not tried, and the machine
+       that built release 1.0 routed the tile differently from this one.
      - Take the files whose sums the committed manifests give, and check a
        rebuild with ``make handoff-compare``.
      - release-1.0.1
@@ -800,7 +811,7 @@ README lists the rest. Those that touch integration follow.
        (0.07 to 0.14 fF), which their tables already hold.
      - Hold and setup through ``res_data`` read about 0.3 ps late inside
        the engine. The top's views have bare outputs.
-     - tile-10
+     - tile-10, tile-11
    * - The SRAM has no layout and a typical view only.
      - The memory's layout must be merged, and timing, power and IR drop
        through it are estimates.
