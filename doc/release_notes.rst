@@ -4,20 +4,18 @@ Hailar-SMD release notes
 Release 1.0.1
 -------------
 
-Release 1.0.1 is commit f34917c, with the hand-off files of runs tile-10 and
-top-14. It replaces the layouts of release 1.0. Those of runs tile-09 and
-top-13 lay only in the build folder of the machine that made them, which is
-gone, and the flow's changes below give every stage a new input from
-synthesis on. The RTL is that of commit 3735969, and no target of the
-specification moved. Later commits change the project's checks (the scan
-chain check's bound in commit 6b2a46f, the checks' summary), the documents,
-and in commit 904db7f the tools' wrapper, which now gives every tool
-``/dev/null`` as standard input: a pipe there had given the tile 25,008
-cells in CI's ``make test``. The release's clones ran their tools with
-``/dev/null`` already (background jobs), and a tile synthesis at 904db7f
-under a piped standard input gave run tile-10's netlist byte for byte. A
-whole rebuild at that commit was not run. Every stage's stamp counts the
-wrapper, so a build folder from an earlier commit is built again.
+Release 1.0.1 is commit 8cc638f, with the hand-off files of runs tile-11
+and top-16. It replaces the layouts of release 1.0: those of runs tile-09
+and top-13 lay only in the build folder of the machine that made them,
+which is gone, and the flow's changes below give every stage a new input
+from synthesis on. The RTL is that of commit 3735969, and no target of the
+specification moved.
+
+A first build of 1.0.1 (commit f34917c, runs tile-10 and top-14) passed
+the sign-off at both levels but failed ``make checks`` on the tile's
+utilization (60.3% after routing against 58% with a tolerance of 2). It
+is superseded; its tag is now ``v1.0.1-rc1``, and ``v1.0.1`` names commit
+8cc638f.
 
 Changes since release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -44,10 +42,26 @@ Changes since release 1.0
   early arrival. The top's outputs carry no pin capacitance. ``make
   view-compare`` judges the top's ports at SS, TT and FF as well as the
   tile's pins, and is part of ``make checks``.
+- The tile is the widest in whole sites within the specification's
+  outline of 6,350 um2 (67.338 x 94.230 um, one row of margin beside the
+  core), so that it places at 57.4% and routes at 59.0%. The tile array,
+  the SRAMs, the south edge's pins and the bump landings moved east with
+  it (*Hailar-SMD integration*).
+- Each tile scan chain enters through a buffer at its ``scan_in`` pin. On
+  the port net itself the chain's first flop could not be repaired for
+  hold (37.6 ps short at SS in the wider tile).
+- The top's ECO runs in two passes: the second repairs on the first
+  pass's extracted layout, without clock edits. The first pass's clock
+  edits had left the feeder's port registers short of hold at FF after
+  routing (-4.7 ps at sign-off, run top-15).
+- Every tool runs in a fresh working folder of fixed length whose entries
+  link to the checkout. The top's synthesis still depends on the lengths
+  of the checkout's and build folder's paths (What is open).
 
 These are recorded in *Rebuild repeatability and the trunk balance's
-routing stop* and *Release 1.0.1: two clean clones and the release
-sign-off*.
+routing stop*, *Tile: the widest outline within 6,350 um2, and a buffer at
+each scan input*, *Top: two clones that parted in synthesis, and hold at FF
+after the ECO* and *Release 1.0.1: clean clones and the release sign-off*.
 
 Hand-off files
 ~~~~~~~~~~~~~~
@@ -57,11 +71,10 @@ Hand-off files
 views, describes each. The text views and the manifests are committed in
 ``views/``. The GDS, netlists and SPEF are not committed: the flow gives
 them again, and ``make handoff-compare`` checks a build against the sums
-below, which the GDS and SPEF now repeat because they carry no dates. Two
-clean clones at other paths, under other callers, gave every file below
-byte for byte.
+below, quoted from the committed manifests. The GDS and SPEF carry no
+dates.
 
-``smd_tile``, run tile-10, collected at commit e6b4746 (``views/smd_tile/manifest.tsv``):
+``smd_tile``, run tile-11, collected at commit 5559066 (``views/smd_tile/manifest.tsv``):
 
 .. list-table::
    :header-rows: 1
@@ -74,65 +87,65 @@ byte for byte.
    * - ``smd_tile.gds``
      - layout
      - all
-     - 37,959,000
-     - ``1ac7a959ea9f2dd72ab8dd8bbf2c1f8969a06321251c8c08f351bb4d3830a1ed``
+     - 38,208,084
+     - ``40c30358679d6fb6ddd65f33e2d009547339df9b7d03a61ed01721ebbfe57ae8``
    * - ``smd_tile.lef``
      - abstract
      - all
-     - 29,987
-     - ``8f4c715e894ec3030d8bb54b588bd35220023d97c8ea2fba55969252e0d3cdf6``
+     - 29,969
+     - ``ee4b164373abb8f864c28b77fd55fed0212f24a4cc7bcca8b23edd67938f8a40``
    * - ``smd_tile_SS.lib``
      - timing model
      - SS
-     - 451,846
-     - ``f5bcaf98bfb80d8483a97d877eae3e268cbb898a70c08ad8fb380239d26d11e2``
+     - 450,313
+     - ``20bf6ed9f52babc583c90cd2fcf948607539f376fe1f4b7166917a382e73c9d2``
    * - ``smd_tile_TT.lib``
      - timing model
      - TT
-     - 447,906
-     - ``d9f1417d1571ebbdefb636efaea9d69a4e44fe6d40bc18ed3c319028c29047ef``
+     - 446,286
+     - ``3d9331609c4863c07a7f184b4b8d174381017e6431e730038bb9dcb621b340e6``
    * - ``smd_tile_FF.lib``
      - timing model
      - FF
-     - 444,227
-     - ``f793aaebe9ad52239802befc24f8351bfa6b9a216f9ed79630159f53463871f1``
+     - 441,970
+     - ``8e9770708b1ceff20e47f5affe2b648bf7993d9a0a0747d4e8f9cdf158941d61``
    * - ``smd_tile.v``
      - netlist
      - all
-     - 2,790,401
-     - ``b10f358640e150b90ccd45a5c6733df47edd5b405cdc5f9d595dfa4878ceea1d``
+     - 2,782,176
+     - ``0b65bdf93dec9a61dd6b060bdd6cdbbb8664eae33e9560069ed3560c2d6c33dd``
    * - ``smd_tile_pg.v``
      - netlist with supplies
      - all
-     - 3,580,823
-     - ``ac8e78ee448de3e49f5635ec783cf0b5f3bf0c7769e46030ec9a509775b20291``
+     - 3,569,268
+     - ``963e2e691b904c1e1dc693eb2b2ae46b9d07ab8924c3acba2fc57d6c949f27f7``
    * - ``smd_tile_SS.spef``
      - parasitics
      - SS
-     - 40,275,150
-     - ``75a824ded4cd80fa24461a8d4cf731277313e77ad427e19ea5aa820d43ba6fc9``
+     - 40,309,240
+     - ``d9d9d63b24cd140fcb5728f2f314fe8d4c7cf3b0b571a477d702210146cfbaf0``
    * - ``smd_tile_TT.spef``
      - parasitics
      - TT
-     - 40,275,150
-     - ``75a824ded4cd80fa24461a8d4cf731277313e77ad427e19ea5aa820d43ba6fc9``
+     - 40,309,240
+     - ``d9d9d63b24cd140fcb5728f2f314fe8d4c7cf3b0b571a477d702210146cfbaf0``
    * - ``smd_tile_FF.spef``
      - parasitics
      - FF
-     - 40,275,150
-     - ``75a824ded4cd80fa24461a8d4cf731277313e77ad427e19ea5aa820d43ba6fc9``
+     - 40,309,240
+     - ``d9d9d63b24cd140fcb5728f2f314fe8d4c7cf3b0b571a477d702210146cfbaf0``
    * - ``smd_tile_func.sdc``
      - constraints, func
      - all
-     - 78,044
-     - ``5806c12011348d9ae85a2aed74eabec9727940f9ce49a36974fefe727d5b429e``
+     - 78,740
+     - ``222c9402e9e2145c891eacf12a7b72a7fb13ec33c2ac07bbb8cbce12088a1aee``
    * - ``smd_tile_shift.sdc``
      - constraints, shift
      - all
      - 74,393
-     - ``27975f53655850206cd60185708eb16dd9e6aa6488bd8e11a215ff2adf5c3df5``
+     - ``f3988974ee13f094570e430ab20691dcd0e49a831a68f4fd4e3fc0a9dac4bd14``
 
-``hailar_smd``, run top-14, collected at commit 73118e0 (``views/hailar_smd/manifest.tsv``):
+``hailar_smd``, run top-16, collected at commit 47dcee2 (``views/hailar_smd/manifest.tsv``):
 
 .. list-table::
    :header-rows: 1
@@ -145,70 +158,71 @@ byte for byte.
    * - ``hailar_smd.gds``
      - layout
      - all
-     - 100,989,468
-     - ``a07a1e018de3db5875221ecb009802a200d03e41ec77ba457a83769ed1a5553a``
+     - 99,712,962
+     - ``2f375cb6c76da0f7ebf25b2cac45fe303c846eeb27b956b51141f6137e73b8fb``
    * - ``hailar_smd.lef``
      - abstract
      - all
-     - 52,143
-     - ``c681e25c4c5eb6a4452203f4f0021867bb309ca30aecdbf4a36d28f5aecc1b14``
+     - 52,136
+     - ``d5ec6cf132ee67a583d0c1f9c59e67cd0062fc705ac80d6bb33ef144f7c576c6``
    * - ``hailar_smd_SS.lib``
      - timing model
      - SS
-     - 913,986
-     - ``e67907548a7ca61155e52257860395185d560aa75530d4f21638ae746de61255``
+     - 913,843
+     - ``a8cb5591db1c0e1cdcdc7534cef1ba0ef74d6dfffbfd97d5164971dd73d875a6``
    * - ``hailar_smd_TT.lib``
      - timing model
      - TT
-     - 913,453
-     - ``d265773ddbc357df0efbd5c875cf3758eb64169996b88eaefb1c4ff8c8e63961``
+     - 913,117
+     - ``2f81895e6711cb29124eea9fa5f281db2e42051733679c9f0dc996de873d8bbc``
    * - ``hailar_smd_FF.lib``
      - timing model
      - FF
-     - 912,326
-     - ``b40cf324cd27d71abf3fe043777cd853b8c1ee69aeb66a9a32fc7ecb49bfef99``
+     - 912,132
+     - ``81e4542ac2b06a0d03a381ba5bff319384f5b2418a37e3b91db76647fa34be74``
    * - ``hailar_smd.v``
      - netlist
      - all
-     - 1,547,830
-     - ``6f42956efdc1f3c87fc3516e75774cf8ccf19e361c15680742e0e890aed9ac4a``
+     - 1,507,687
+     - ``b0d092f0b190e7ac6dd499d65962e9d377eddf7547b32ec64eee29ca394654df``
    * - ``hailar_smd_pg.v``
      - netlist with supplies
      - all
-     - 1,985,092
-     - ``88544102003a3d603b5018a1fd39e588d84b0df8d7c9a6ee917fbbd7655339b1``
+     - 1,926,109
+     - ``6b86dda5297488822f0436cc393a336ba906d01f75304a8a99ea2c17bd750a0c``
    * - ``hailar_smd_SS.spef``
      - parasitics
      - SS
-     - 33,499,733
-     - ``b9de79a57edb6299cd1bb656008789563f0e19b78bbbcdc04411837fcefa28b1``
+     - 31,922,200
+     - ``6cc161fda36cb03068288e9c65b68ba74cd77e0ab2178c4bd3e19242d160f2fd``
    * - ``hailar_smd_TT.spef``
      - parasitics
      - TT
-     - 33,499,733
-     - ``b9de79a57edb6299cd1bb656008789563f0e19b78bbbcdc04411837fcefa28b1``
+     - 31,922,200
+     - ``6cc161fda36cb03068288e9c65b68ba74cd77e0ab2178c4bd3e19242d160f2fd``
    * - ``hailar_smd_FF.spef``
      - parasitics
      - FF
-     - 33,499,733
-     - ``b9de79a57edb6299cd1bb656008789563f0e19b78bbbcdc04411837fcefa28b1``
+     - 31,922,200
+     - ``6cc161fda36cb03068288e9c65b68ba74cd77e0ab2178c4bd3e19242d160f2fd``
    * - ``hailar_smd_func.sdc``
      - constraints, func
      - all
-     - 122,151
-     - ``69aafe8880f2863ae56481927e6a3315af5622562a4260c460270fd138246b9a``
+     - 126,375
+     - ``1e7eea113cf80897db5f45db0e9710ec0976ee85e1b9e1f3a1e0e089b5d0c876``
    * - ``hailar_smd_shift.sdc``
      - constraints, shift
      - all
-     - 126,596
-     - ``e7a13528716b2ca65dfc43f5a268929858b7686e89b718a50627b2c6d6b70276``
+     - 126,060
+     - ``6580cec2670d1fdc72023a09951613e16ea550baf176421b4fd09f8578472347``
 
 Verdicts
 ~~~~~~~~
 
-From the run record *Release 1.0.1: two clean clones and the release
-sign-off*, as printed by ``make signoff SIGNOFF_ARGS=--release`` at commit
-f34917c on the build of the second clone:
+From the run record *Release 1.0.1: clean clones and the release
+sign-off*, as printed by ``make signoff SIGNOFF_ARGS=--release`` in a fresh
+clone of commit 8cc638f with an empty build folder, which built both levels
+from the RTL (89 minutes on 15 threads):
 
 .. list-table::
    :header-rows: 1
@@ -225,29 +239,32 @@ f34917c on the build of the second clone:
      - ``smd_tile: pass, 12 files match views/smd_tile/manifest.tsv`` and
        ``hailar_smd: pass, 12 files match views/hailar_smd/manifest.tsv``
    * - ``make checks``
-     - ``tile_floorplan: FAIL`` (utilization 60.3% against 58% +/- 2) and
-       ``scan_chains: FAIL`` (the check's own bound, mended in commit
-       6b2a46f, after which ``scan_chains: pass`` on the same build); every
-       other group passed
+     - every group passed; tile utilization 59.0% against 58% +/- 2
 
-``rebuilt`` and ``record`` passed at both levels. The command exited with
-status 2, for the two check groups.
+``rebuilt`` and ``record`` passed at both levels, and the command exited
+with status 0. A second clone, built by the flow at commit 58be106 and
+judged at a28e628 (documents and views only changed), gave the same
+verdicts.
 
 What is open
 ~~~~~~~~~~~~
 
-- The tile's utilization after the clock stage and repairs is 60.3%
-  against the specification's 58% (``make checks``, tolerance 2 points);
-  after placement it is 58.6%. The fixed environment's netlist has 2.9%
-  more cells than run tile-09's.
-- Repeatability was shown on one machine only. The machine that built
-  release 1.0 routed the tile apart from this one, for a reason not found.
-- The top's route stage closes only with its fallback after GRT-0116 and,
-  at the end, with six threshold swaps on the extracted layout.
+- The top's synthesis depends on the lengths of the checkout's and build
+  folder's paths: clones at paths of 23 and 55 characters gave the top
+  8,352 and 8,277 cells from one RTL in one fixed environment. A clone at
+  a path of the release build's lengths repeats the release files; one at
+  other lengths may not.
+- Repeatability on a machine with another CPU was not tried. The machine
+  that built release 1.0 routed the tile apart from this one, for a reason
+  not found.
+- The top needs its second ECO pass for hold at FF, since the first
+  pass's clock edits move the port registers' clock after its repair.
 - Two tool items in ``signoff/pending``: the router's DRT-1231 on pins
   entered at a worker edge, and the incremental global route's GRT-0183 on
   ``core_clk`` with the clock tree's double-spacing rule, which the trunk
-  balance now avoids by routing that net at default rules.
+  balance avoids by routing that net at default rules. Both were tried
+  again: GRT-0183 recurred; DRT-1231 did not appear on run top-14's routed
+  database, and the databases where it was seen are gone.
 - The tile's views give each output its own net's capacitance (about
   0.3 ps); the top's views have bare outputs.
 - The tile's pipeline-gate mutant survives the sign-off's mutant check; the

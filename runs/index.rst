@@ -265,7 +265,7 @@ them has run.
    * - tile-11
      - 0bdf5ac (stopped at the clock stage), 5559066, and 47dcee2 to 8cc638f in clean clones, all the same tile
      - tile, widest outline within 6,350 um2, buffer at each scan input
-     - ECO (nothing to repair), GDS, views, sign-off (PASS once its views were committed)
+     - ECO (nothing to repair), GDS, views, release sign-off (PASS, clones C and D)
      - +4.6 (sign-off)
      - 0
      - +8.2 (FF, sign-off)
@@ -287,7 +287,7 @@ them has run.
    * - top-16
      - 47dcee2 (flow) to 8cc638f, clean clones; tile-11 views
      - top, ECO in two passes, bump landings for the wider array
-     - ECO, second ECO pass, swap, GDS, views, sign-off (every group but rebuilt and record before its views were committed), make checks pass
+     - ECO, second ECO pass, swap, GDS, views, release sign-off (PASS, clones C and D), make checks pass
      - +12.7 (sign-off)
      - 0
      - +10.2 (FF, sign-off)

@@ -1,5 +1,156 @@
-Release 1.0.1: two clean clones and the release sign-off
-========================================================
+Release 1.0.1: clean clones and the release sign-off
+====================================================
+
+Release 1.0.1 is commit 8cc638f, with runs tile-11 and top-16. Every
+clone below was a fresh ``git clone`` of the repository with its own empty
+build folder (``build`` a link to a folder under ``/var/cache/hailar``),
+built on this session's machine (AMD EPYC, ``nproc`` 15) on the thread
+counts pinned in ``flow/settings.mk``, on 2026-12-21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clone
+     - Path (characters)
+     - Commit
+     - Command
+     - Result
+   * - A
+     - ``/var/cache/hailar/r103a`` (23), build folder
+       ``/var/cache/hailar/r103a_build``
+     - 47dcee2
+     - ``make handoff TILE_RUN=tile-12 TOP_RUN=top-16`` under ``env -i``
+       with ``PATH`` and a home of its own, 21:56 to 23:10 UTC
+     - runs tile-11 (the same files as at commit 5559066) and top-16; the
+       committed views and records come from this clone
+   * - B
+     - ``/tmp/hailar-rel-1.0.1-clone-b-with-a-path-of-another-length``
+       (58), build folder ``/var/cache/hailar/r103b_build``
+     - 47dcee2
+     - ``make handoff`` with another home, ``LANG=C.UTF-8`` and an extra
+       variable
+     - the same tile; the top's synthesis gave 8,277 cells where clone A's
+       gave 8,352, so the clone was stopped in the top's route stage
+   * - C
+     - ``/var/cache/hailar/r103c`` (23), build folder
+       ``/var/cache/hailar/r103c_build``
+     - 58be106, whose flow is that of 47dcee2
+     - ``make handoff`` under ``env -i``, 22:39 to 23:55 UTC
+     - every top database (synthesis to final) and all 24 hand-off files
+       the same sha256 as clone A's
+   * - D
+     - ``/var/cache/hailar/r103d`` (23), build folder
+       ``/var/cache/hailar/r103d_build``
+     - 8cc638f, the release commit
+     - ``make signoff SIGNOFF_ARGS=--release`` under ``env -i`` from the
+       empty build folder, 23:43 to 01:12 UTC (88 minutes 34 seconds)
+     - SIGNOFF PASS at both levels, ``rebuilt`` and ``record`` included;
+       ``make checks`` and the hand-off comparison pass; every hand-off
+       file the same sha256 as clone A's
+
+Clone B's path length was chosen to test it; clones C and D sit at paths
+of clone A's lengths, after clone B had shown that the top's synthesis
+follows them (*Top: two clones that parted in synthesis, and hold at FF
+after the ECO*; *Rebuild repeatability and the trunk balance's routing
+stop*, The working folder).
+
+Run top-16
+----------
+
+From clone A's logs (the same lines in clone C's)::
+
+    synth: cells 8352 flops 1434 slvt 1625 (19.5%)
+    global route repaired: setup slow 8.3 ps (tns 0.0), hold slow 26.4 ps (tns 0.0),
+                           setup fast 262.0 ps (tns 0.0), hold fast -0.3 ps (tns -0.3)
+    route: setup slow 10.4 ps (tns 0.0), hold slow 17.7 ps (tns 0.0), setup fast 284.3 ps,
+           hold fast -1.1 ps (tns -1.1), drc 0
+    eco: 0 trunk delay buffers out, 13 port leaf steps, 4 port leaves fed anew
+    [INFO RSZ-0032] Inserted 99 hold buffers.
+    (first pass) eco: setup slow 8.3 ps, hold slow 20.1 ps, setup fast 287.9 ps,
+                 hold fast -4.1 ps (tns -10.7), drc 0
+    (second pass) eco: 0 trunk delay buffers out, 0 port leaf steps, 0 port leaves fed anew
+    [INFO RSZ-0032] Inserted 46 hold buffers.
+    eco: setup slow 12.7 ps (tns 0.0), hold slow 31.1 ps (tns 0.0), setup fast 288.0 ps,
+         hold fast 10.2 ps (tns 0.0), drc 0
+    final: without taps and fill 13946, cell area 55311.0 um2
+
+The swap stage found nothing to swap. The whole sign-off of clone A's
+build, tile first and then top, each with its own output folder, before the
+views were committed::
+
+    SIGNOFF PASS smd_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    figures: ... power_mw=115.72 period_ns=0.909 setup_slack_ns=0.012738 hold_slack_ns=0.010207 ...
+    SIGNOFF FAIL hailar_smd (not signed off): 28 passed; failed: rebuilt, record;
+      not applicable: lock, frozen, antenna, faults
+
+``rebuilt`` and ``record`` compared with run top-14's views and figures.
+The top's record was then written in a run of its own (``--record`` with
+the groups bench, size, placement, routing, power, slack, exceptions,
+constrained and record) and the views committed (commit fa9d4f9). ``make
+checks`` on clone A's build passed every group: tile utilization 59.0%,
+channels 8.26 um and 9.99 um, flat timing +8.0 ps setup at SS and +8.2 ps
+hold at FF, flat skew 63.8 ps at SS and 53.0 ps at FF, SLVT 8.5% and
+10.2%, scan chains and shifts, four-state reset, clock gating and the
+views within 0.5 ps optimistic and 3.1 ps pessimistic at the top's ports
+and 0.3 ps optimistic and 2.3 ps pessimistic at the tile's pins.
+
+Release sign-off on clone C
+---------------------------
+
+Clone C's build folder began empty at commit 58be106 and held the whole
+flow when the views of run top-16 were committed. At commit a28e628,
+which differs from 58be106 in the committed views, the records and
+documents only, ``git pull`` and ``make signoff SIGNOFF_ARGS=--release``
+under ``env -i`` (23:55 to 00:22 UTC, 26 minutes 44 seconds) ran no flow
+stage again, since every stage's stamp was unchanged, collected both
+hand-off folders, and printed::
+
+    SIGNOFF PASS smd_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS hailar_smd: 30 passed; not applicable: lock, frozen, antenna, faults
+    smd_tile: pass, 12 files match views/smd_tile/manifest.tsv
+    hailar_smd: pass, 12 files match views/hailar_smd/manifest.tsv
+
+``rebuilt`` and ``record`` passed at both levels, every group of ``make
+checks`` passed, and the command exited with status 0.
+
+Release sign-off on clone D
+---------------------------
+
+Clone D is the release run: a fresh clone of the release commit 8cc638f
+at ``/var/cache/hailar/r103d`` with an empty build folder, and ``make
+signoff SIGNOFF_ARGS=--release`` under ``env -i`` with ``PATH``, a home of
+its own and ``PYTHON_EXE``, from 23:43:30 to 01:12:05 UTC (88 minutes 34
+seconds on 15 threads, with clone C's release sign-off and CI's ``make
+test`` beside it for part of the time). It built both levels from the RTL
+and printed::
+
+    SIGNOFF PASS smd_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS hailar_smd: 30 passed; not applicable: lock, frozen, antenna, faults
+    smd_tile: pass, 12 files match views/smd_tile/manifest.tsv
+    hailar_smd: pass, 12 files match views/hailar_smd/manifest.tsv
+
+``rebuilt`` and ``record`` passed at both levels, every group of ``make
+checks`` passed (tile and top floorplan, flat timing and skew, SLVT share,
+scan chains and shifts, four-state reset, reset folding, clock gating and
+the view comparisons at the tile's pins and the top's ports), and the
+command exited with status 0. The stages that repeated: every stage of
+both levels; the tile's databases and hand-off files equal those of clones
+A and C and of run tile-11 at commit 5559066, and the top's clock-stage,
+routed and first-ECO databases and all its hand-off files equal clone A's.
+
+What was not run
+----------------
+
+The release was not rebuilt on a machine with another CPU, nor from a
+clone whose paths have other lengths than clone A's after clone B showed
+that the top's synthesis follows them.
+
+First build at commit f34917c (superseded)
+------------------------------------------
+
+The rest of this record is the first build of 1.0.1, runs tile-10 and
+top-14, which ``make checks`` failed on the tile's utilization.
+
 
 Runs tile-10 and top-14 are the layouts of release 1.0.1. They were built
 twice from the RTL, in two fresh clones with empty build folders on this
@@ -50,7 +201,7 @@ same bytes. Both logs then show::
 with no overflow on any layer (6.72% of the resources used).
 
 Repeatability
--------------
+~~~~~~~~~~~~~
 
 The two clones gave the same files. Every database of the top's flow
 (placed, scanned, clock stage before and after the mirroring, balanced,
@@ -77,7 +228,7 @@ overflow stop, and after the fix 37 minutes to the full reroute and about
 18 more in detailed routing.
 
 Tile-10
--------
+~~~~~~~
 
 The fixed environment gave the tile 25,318 cells after synthesis (run
 tile-09: 24,605), 2.9% more, and the flow closed it without an ECO edit:
@@ -115,7 +266,7 @@ bench,size,placement,routing,power,slack,exceptions,constrained,record
              exceptions=2 excepted_endpoints=0
 
 Top-14
-------
+~~~~~~
 
 The top's synthesis gave 8,277 cells on the tile-10 views. Its stages, in
 clone B's logs:
@@ -167,7 +318,7 @@ at SS and 28.1 ps at TT.
 
 
 Sign-off
---------
+~~~~~~~~
 
 The views of both runs were committed (commits a2b2c03 and f34917c), and
 in clone B, at commit f34917c, with the build folder of its flow::
@@ -253,7 +404,7 @@ tile's, 20:09 UTC), with the same figures as the release sign-off printed
 (17 figures written to ``runs/signoff.csv``).
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 The release run did not start from an empty build folder: it judged the
 build that clone B's flow had made at commits 5b7cf03 and e6b4746, after
