@@ -267,7 +267,7 @@ guard-selftest: | $(GUARD_SELFTEST_LIB)
 	@mkdir -p $(SELFTEST)
 	@OUTPUT=$(SELFTEST)/guard_selftest.v TECH_LEF=$(TECH_LEF) CELL_LEFS=$(firstword $(CELL_LEFS)) \
 	  CORNER_LIBS=$(GUARD_SELFTEST_LIB) $(OPENROAD) -exit -log $(SELFTEST)/guard_selftest.log checks/guard_selftest.tcl \
-	  > /dev/null 2>&1; status=$$?; grep -E '^(named_pins|unparsed_report|worse_hold|new_limit|within_tolerance|guard self-test):' \
+	  > /dev/null 2>&1; status=$$?; grep -E '^(named_pins|unparsed_report|worse_hold|new_limit|within_tolerance|above_worst|below_worst|guard self-test):' \
 	  $(SELFTEST)/guard_selftest.log; exit $$status
 
 # self-test

@@ -2,7 +2,8 @@
 # a few cells: the limit count must name the pins over a slew limit, must
 # stop where the report gives no pin while the tool counts misses, and the
 # comparison must refuse a result that is worse by more than the tolerance
-# or that breaks a limit on a new pin, and keep one that is not.
+# and below the input's worst margin, or that breaks a limit on a new pin,
+# and keep one that is not.
 source flow/top/guard.tcl
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
@@ -58,6 +59,16 @@ outcome new_limit [expr {[llength $faults] == 1}] $faults
 set within [dict replace $before {setup slow} 5.5]
 lassign [closing_compare within $before $within 5.0] line faults
 outcome within_tolerance [expr {[llength $faults] == 0}] "faults: [llength $faults]"
+
+# a fall at the better corner that stays above the input's worst margin is
+# kept, one that ends below it is refused
+set spread [dict create {setup slow} 10.0 {hold slow} 30.6 {setup fast} 100.0 {hold fast} 7.3 limits {}]
+set above [dict replace $spread {hold slow} 23.0 {hold fast} 15.2]
+lassign [closing_compare above_worst $spread $above 5.0] line faults
+outcome above_worst [expr {[llength $faults] == 0}] "faults: [llength $faults]"
+set below [dict replace $spread {hold slow} 6.0 {hold fast} 15.2]
+lassign [closing_compare below_worst $spread $below 5.0] line faults
+outcome below_worst [expr {[llength $faults] == 1}] $faults
 
 if {$status} {
     error "guard self-test: FAIL"

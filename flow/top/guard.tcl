@@ -51,15 +51,26 @@ proc closing_figures {} {
 
 # The comparison line goes to the log and to the stage's summary. An
 # empty fault list means the result is kept.
+#
+# A corner that falls by more than the tolerance is refused only where it
+# ends below the input's worst margin of the same check. A hold repair
+# that lifts the fast corner often spends margin at the slow one, and run
+# top-18's first ECO pass was refused for hold at SS falling from +30.6 to
+# +23.0 ps while it raised the worst hold, at FF, from +7.3 to +15.2 ps.
 proc closing_compare {stage before after tolerance} {
     set faults {}
     set parts {}
+    foreach check {setup hold} {
+        set worst($check) [expr {min([dict get $before "$check slow"], [dict get $before "$check fast"])}]
+    }
     foreach name {{setup slow} {hold slow} {setup fast} {hold fast}} {
         set was [dict get $before $name]
         set now [dict get $after $name]
+        set floor $worst([lindex $name 0])
         lappend parts [format "%s %.1f ps against %.1f ps" $name $now $was]
-        if {$now < $was - $tolerance} {
-            lappend faults [format "%s fell from %.1f to %.1f ps" $name $was $now]
+        if {$now < $was - $tolerance && $now < $floor} {
+            lappend faults [format "%s fell from %.1f to %.1f ps, below the input's worst %s of %.1f ps" \
+                $name $was $now [lindex $name 0] $floor]
         }
     }
     set old [dict get $before limits]

@@ -69,8 +69,26 @@ global_route -start_incremental
 detailed_placement
 end_incremental_route
 global_connect
-check_placement -verbose
 estimate_parasitics -global_routing
+
+# second setup repair
+# Legalizing the hold buffers moves the cells that the repair had sized in
+# place. On the top netlist of run top-17 the repair's 1,497 hold buffers
+# took setup at SS from +10.5 to -17.0 ps once legal, so setup is repaired
+# again on the legal placement where it is short of its margin.
+set setup_after_hold [worst_slack -max -corner slow]
+if {$setup_after_hold < $::env(SETUP_MARGIN)} {
+    puts [format "route: setup %.1f ps at SS after legalizing the repair, repaired again" $setup_after_hold]
+    if {[catch {repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_buffer_percent 10 -repair_tns 100} message]} {
+        puts "route: second setup repair stopped: $message"
+    }
+    global_route -start_incremental
+    detailed_placement
+    end_incremental_route
+    global_connect
+    estimate_parasitics -global_routing
+}
+check_placement -verbose
 set global_figures [report_corners "global route repaired"]
 
 # The repair is judged on the global route's parasitics before and after,

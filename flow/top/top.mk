@@ -83,7 +83,7 @@ $(TOP)/pdn.odb $(TOP)/bumps.toml &: $(TOP)/pdn.hash
 
 # placement
 # The synchronizer stages stay plain flops and out of the chains.
-TOP_SCAN_PLAIN := *u_sync_*.meta_q_reg* *u_sync_*.q_reg*
+TOP_SCAN_PLAIN := *u_sync_*.meta_q_reg* *u_sync_*.sync_q_reg* *u_sync_*.q_reg*
 PORT_BUFFER := BUFx2_ASAP7_75t_R
 
 $(TOP)/place.hash: $(TOP)/pdn.odb FORCE
