@@ -42,7 +42,7 @@ reason = "APB request and the echo of the core's reset flag, from pclk into core
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bus.u_sync_ack.d_reg[0]", "u_apb_bus.u_sync_flag.d_reg[0]"]
+from = ["u_apb_bus.u_sync_ack.d_reg", "u_apb_bus.u_sync_flag.d_reg"]
 reason = "acknowledge and reset flag of the core side (ack_q and flag_q, named after the synchronizer inputs that they drive), from core_clk into pclk, each through a two-flop smd_sync"
 
 [[crossing]]

@@ -112,7 +112,6 @@ set_dont_touch [get_cells $slices]
 # more than the global route's estimate that the repair judged (run
 # tile-12: a slew buffer on the first-cycle flag's fanout turned +12.0 ps
 # into -7.6 ps), so rounds go on while a miss is left.
-define_process_corner -ext_model_index 0 X
 set rerouted {}
 set added 0
 for {set round 1} {$round <= 3} {incr round} {
@@ -270,8 +269,19 @@ for {set round 1} {$round <= 3} {incr round} {
     write_db $::env(OUT_DIR)/eco.odb
 
     # extracted layout
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(OUT_DIR)/eco.spef
+    # The round's layout is extracted in a session of its own, because
+    # parasitics extracted here stay in the database that the next round
+    # writes. Three rounds took run tile-12's final database from 60 to
+    # 81 MB, 20 MB compressed against 12.
+    # The wrapper runs from the checkout's root, and this session runs in the
+    # wrapper's folder of links.
+    set ::env(DATABASE) $::env(OUT_DIR)/eco.odb
+    set ::env(OUTPUT) $::env(OUT_DIR)/eco.spef
+    set here [pwd]
+    cd [file dirname [file dirname [file normalize flow/tool.sh]]]
+    exec flow/tool.sh openroad -no_init -no_splash -threads $::env(THREADS) -exit \
+        -log $::env(OUT_DIR)/eco_extract_$round.log flow/extract.tcl > /dev/null
+    cd $here
     read_spef -corner slow $::env(OUT_DIR)/eco.spef
     read_spef -corner fast $::env(OUT_DIR)/eco.spef
     lassign [misses] setup hold slew capacitance hold_slow hold_fast

@@ -134,7 +134,7 @@ $(TILE)/routed.spef: $(TILE)/routed.odb
 # The last setup, hold and slew misses of the routed database are repaired
 # in place, and the changed nets routed again.
 $(TILE)/eco.hash: $(TILE)/routed.odb FORCE
-	$(call stamp,$(TILE)/routed.odb $(TILE)/routed.spef flow/common.tcl flow/router.tcl flow/tile/eco.tcl $(TILE_SDC),\
+	$(call stamp,$(TILE)/routed.odb $(TILE)/routed.spef flow/common.tcl flow/router.tcl flow/tile/eco.tcl flow/extract.tcl $(TILE_SDC),\
 	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(REPAIR_DONT_USE) $(HOLD_BUFFERS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(TILE)/eco.odb: $(TILE)/eco.hash | $(SLOW_LIBS) $(FAST_LIBS)
