@@ -17,15 +17,15 @@ hailar_smd,synth_cells,8342
 hailar_smd,timed_endpoints,8956
 hailar_smd,wire_length_um,171573
 smd_tile,bench_cycles,19626
-smd_tile,cell_area_um2,3638.1
+smd_tile,cell_area_um2,3605.3
 smd_tile,core_area_um2,6222.23
 smd_tile,die_area_um2,6345.26
 smd_tile,excepted_endpoints,0
 smd_tile,exceptions,2
-smd_tile,hold_slack_ns,0.008162
+smd_tile,hold_slack_ns,0.010199
 smd_tile,period_ns,0.909
-smd_tile,power_mw,11.3515
-smd_tile,setup_slack_ns,0.004588
-smd_tile,synth_cells,25318
+smd_tile,power_mw,11.2903
+smd_tile,setup_slack_ns,0.000863
+smd_tile,synth_cells,25265
 smd_tile,timed_endpoints,8290
-smd_tile,wire_length_um,135422
+smd_tile,wire_length_um,133797
