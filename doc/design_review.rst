@@ -349,9 +349,11 @@ runs are named by their plusargs (``test=NAME``) in the top-level testbench.
        compare their result with their input and stop the flow when setup
        or hold at a corner is worse by more than their stated tolerance,
        or a slew or capacitance bound is newly broken.
-     - Run top-17 on the other netlist: the route stage's repair lowered
-       setup at SS from +1.9 to -17.0 ps and its guard stopped the flow.
-       The netlist does not close yet.
+     - Run top-17 on the other netlist: at commit 3e7101e the route
+       stage's repair lowered setup at SS from +1.9 to -17.0 ps and its
+       guard stopped the flow. With setup repaired again after the hold
+       buffers are legalized it closed (setup +31.0 ps, hold +14.1 ps at
+       FF), and its sign-off failed only ``rebuilt`` and ``record``.
    * - 33
      - The trunk balance gave up the clock root's double-spacing rule to a
        stop of the incremental global route (GRT-0183). The root is the
@@ -360,10 +362,37 @@ runs are named by their plusargs (``test=NAME``) in the top-level testbench.
      - moderate
      - The balance keeps every clock rule. Each round routes the clock
        nets in detail and judges their extracted delays.
-     - The route stage of run top-18 in three clones: ``core_clk`` on
-       ``CTS_NDR_0``, 103.9 um (92.5 um on M4, 7.8 um on M5), gaps 72 nm
-       on M4 and M5. Run top-18 stopped in its ECO, so no final database
-       holds it yet.
+     - The route stage of run top-18 in three clones, and the final
+       database of run top-19 (``make top-clock-root``): ``core_clk`` on
+       ``CTS_NDR_0``, 107.5 um, every least side gap at or above the
+       rule's spacing.
+   * - 34
+     - The closing guard refused a result for a fall at one corner that
+       stayed above the input's worst margin. Run top-18's first ECO pass
+       raised the worst hold from +7.3 to +15.2 ps (FF) and lowered hold
+       at SS from +30.6 to +23.0 ps, and the flow stopped.
+     - moderate
+     - A corner's fall beyond the tolerance is refused only where it ends
+       below the input's worst margin of the same check.
+     - ``make guard-selftest`` (cases ``above_worst`` and
+       ``below_worst``), and run top-19, whose guards kept every stage.
+   * - 35
+     - The scan swap kept synchronizer stages plain by name, and the
+       path-independent synthesis renamed the second stages
+       (``sync_q_reg``), so six second stages were swapped to scan flops
+       and put in the chains.
+     - serious
+     - The plain pattern names ``sync_q_reg`` as well.
+     - ``make checks`` (scan_chains: no synchronizer flop in a chain) on
+       run top-19, whose placement kept 12 flops plain.
+   * - 36
+     - The tile's ECO extracted each round in its own session, so the
+       database it wrote carried the previous round's parasitics, 20 MB
+       that made the committed hand-off larger than planned.
+     - minor
+     - Each round's extraction runs in a session of its own.
+     - Run tile-12's ECO run again: the same layout and views, and a
+       60.3 MB database (11.6 MB compressed).
 
 The budgets that were recomputed and found sound are the widths of the
 interpolator sums, combined samples, scores (40,960 at L = 40 fits 17 bits) and

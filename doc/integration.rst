@@ -10,13 +10,12 @@ interface*. This document gives what is needed to place, connect, time and
 test the block.
 
 Figures come from the runs named beside them, on the RTL of commit 3735969.
-Release 1.0.1 (*Hailar-SMD release notes*) carries runs tile-11 and top-16,
-the top built on the tile views of run tile-11. The tile is wider than in
-earlier runs (67.338 um against 66.582), so the tile array, the south
-edge's pins, the SRAMs and the bump landings moved east; these figures are
-run top-16's. The die, the west and east pins and the budgets did not
-change, so figures of runs top-13 and tile-09 stand where they describe
-these; figures named by an earlier run were not measured again.
+Release 1.0.2 (*Hailar-SMD release notes*) carries runs tile-12 and top-19,
+the top built on the tile views of run tile-12. The tile keeps the outline
+of release 1.0.1 (67.338 x 94.230 um), and the die, the pins, the tile
+array, the SRAMs, the bump landings and the budgets did not change. A
+figure named by an earlier run could not be read from the builds of runs
+tile-12 and top-19 and was not measured again.
 
 Outline and orientation
 -----------------------
@@ -31,25 +30,25 @@ The block is an L. Its bounding box and notch are those of the final layout.
      - Run
    * - Bounding box
      - 506.736 x 202.770 um (2.499:1)
-     - top-13
+     - top-19
    * - Notch at the northeast corner
      - 202.608 x 101.520 um from (304.128, 101.250) um to the corner, 40.0%
        of the width and 50.1% of the height
-     - top-13
+     - top-19
    * - Area of the L
-     - 102,751 um2
-     - top-13
+     - 82,182 um2 (102,751 um2 for the bounding box)
+     - top-19
    * - Tiles
      - eight of 67.338 x 94.230 um in four columns of two, with a spine
        channel of 9.99 um between the rows and column channels of 8.262 um
-     - tile-11, top-16
+     - tile-12, top-19
    * - SRAMs
      - two of 16.72 x 84 um in the region under the notch
-     - top-13
+     - top-19
 
 The notch belongs to the servo demodulator. Its two edges carry no pins, and
-the final database of run top-13 has no cell, wire or supply shape of the
-engine inside it. The abstract of run top-13 obstructs the L only, on every
+the final database of run top-19 has no cell, wire or supply shape of the
+engine inside it. The abstract of run top-19 obstructs the L only, on every
 layer, so the notch is free for the demodulator's own cells and routing, and
 it states the allowed mirror images (``SYMMETRY X Y``).
 
@@ -127,7 +126,7 @@ corner.
      - y 96.444 to 106.284, at the mouth of the spine channel, with
        ``core_clk`` at 101.292
      - 0.144 to 0.192
-     - top-13
+     - top-19
    * - East
      - ``dly_sample``, ``dly_agc``, ``dly_erasure``, ``dly_valid``,
        ``seed_dc_a``, ``seed_dc_b``, ``seed_freq``, ``seed_gain_a``,
@@ -137,7 +136,7 @@ corner.
      - 144
      - y 2.508 to 98.748, below the notch
      - 0.672 to 0.720
-     - top-13
+     - top-19
    * - South
      - ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``, ``paddr``,
        ``pwdata``, ``prdata``, ``pready``, ``pslverr``, ``scan_en``,
@@ -146,14 +145,14 @@ corner.
      - 92
      - x 305.388 to 503.484, under the notch
      - 2.160 to 2.208
-     - top-16
+     - top-19
    * - M9 landings
      - ``VDD``, ``VSS`` (see Power)
      - M9
      - 22 and 22
      - over the whole L
      -
-     - top-16
+     - top-19
 
 Buses run from bit 0 upwards.
 
@@ -200,30 +199,31 @@ that mean counts against the adjacent block's side of the budget.
      - 144 east output registers, from the mean (ps)
      - Run
    * - SS (0.63 V, 100 C)
-     - 490.8
-     - +17.1 to +35.0
-     - -18.6 to -0.4
-     - top-16
+     - 461.1
+     - +1.9 to +11.9
+     - -24.4 to -1.7
+     - top-19
    * - TT (0.70 V, 25 C)
-     - 376.0
-     - +10.0 to +22.1
-     - -10.7 to -0.9
-     - top-16
+     - 353.5
+     - -12.8 to +10.7
+     - -17.5 to +0.3
+     - top-19
    * - FF (0.77 V, 0 C)
-     - 313.4
-     - +6.0 to +14.9
-     - -6.2 to -0.7
-     - top-16
+     - 294.5
+     - -19.8 to +9.5
+     - -16.5 to +2.6
+     - top-19
 
 These arrivals are those of the sign-off's port check, written by ``make
 top-port-spread`` (``port_spread_CORNER.txt``) on the final netlist of run
-top-16 with the tiles as their Liberty views of run tile-11 and the SRAMs as
+top-19 with the tiles as their Liberty views of run tile-12 and the SRAMs as
 the kit's view, the parasitics of the same corner and the function-mode
 constraints, one corner in each session. Each arrival is taken midway
 between its early and late value with the 5% derates and counts from the
 input of the stand-in driver at the pin (see below). The means leave out
 the tiles' and the SRAMs' clock pins. Every port register lies within
-35.0 ps of the mean, against 45.45 ps.
+24.4 ps of the mean, against 45.45 ps, and the sign-off of run top-19 gives
+the same means and spread.
 
 The Liberty views count their arcs from the clock pin with an ideal edge,
 without derates or clock uncertainty, so the SoC's analysis must apply its
@@ -231,14 +231,12 @@ own. Their insertion delay, from the pin's edge to the registers' clock
 pins, is given below as the views' sessions measured it (``make
 top-views``, ``hailar_smd_CORNER_latency.txt``): derated, early for the
 earliest register and late for the latest, over the top's own registers.
-At SS both ends of every window are registers (the earliest ``core_clk``
-register is ``u_seed.dc_b_q_reg[3]`` and the latest
-``u_argmax.u_pair0.data_q_reg[6]``; for ``pclk``
-``u_apb_bus.prdata_q_reg[21]`` and ``u_apb_bus.req_addr_q_reg[6]``). At TT
-and FF the earliest ``core_clk`` sink is a tile's clock pin with the
-tile's own tree counted (``u_tile6/core_clk``), and the latest
-``u_feeder.u_sector_ctl.ctl_window_q_reg[1]``. The SoC's tree should be
-balanced to the means of the table above.
+At every corner both ends of every window are registers. For ``core_clk``
+the earliest is ``u_dlybuf.dly_q_reg[39]`` at SS and
+``u_apb_core.acc_wdata_q_reg[24]`` at TT and FF, and the latest is
+``u_dlybuf.stage_q_reg[61]``. For ``pclk`` they are
+``u_apb_bus.prdata_q_reg[25]`` and ``u_sync_bus_rst.meta_q_reg``. The SoC's
+tree should be balanced to the means of the table above.
 
 .. list-table::
    :header-rows: 1
@@ -248,39 +246,42 @@ balanced to the means of the table above.
      - ``pclk`` earliest, mean, latest (ps)
      - Run
    * - SS
-     - 391.6, 446.6, 518.3
-     - 448.5, 484.7, 521.0
-     - top-16
+     - 366.9, 421.0, 480.9
+     - 440.7, 476.5, 510.7
+     - top-19
    * - TT
-     - 308.0, 350.6, 399.3
-     - 328.5, 354.5, 381.3
-     - top-16
+     - 288.7, 330.1, 378.9
+     - 322.6, 348.2, 373.1
+     - top-19
    * - FF
-     - 253.9, 296.6, 338.6
-     - 257.9, 277.9, 299.0
-     - top-16
+     - 241.9, 279.0, 320.8
+     - 253.1, 272.8, 291.9
+     - top-19
 
 The views also carry the tree's shortest and longest paths on each clock
 pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, taken from the
 view's session without derates. The model that ``write_timing_model``
 writes picks the earliest sink with a tile's internal tree counted, but
-gives only the arrival at that tile's clock pin. In run top-16 at FF it
-gave 148.1 ps (rise) at ``u_tile6/core_clk``, where that sink lies at
-259.6 ps with the tile's tree, and the views give the latter. At SS the
-shortest rising path ends at a register (``u_seed.dc_b_q_reg[3]``,
-413.6 ps) and the model agreed within 1.4 ps. Run top-13's views gave
-258.6 ps at FF and the rebuild of release 1.0 129.1 ps. Those databases
-are gone, so the pins behind the two figures could not be examined.
+gives only the arrival at that tile's clock pin. In run top-19 at FF it
+gave 139.2 ps (rise) at ``u_tile4/core_clk``, where that sink lies at
+252.9 ps with the tile's tree, and the views give the latter. At TT it gave
+174.2 ps for the falling edge, where the earliest sink is a register at
+321.0 ps. At SS the shortest rising path ends at a register
+(``u_dlybuf.dly_q_reg[39]``, 388.8 ps) and the model agreed within 2.6 ps.
+Run top-16's model gave 148.1 ps at FF against 259.6 ps at
+``u_tile6/core_clk``. Run top-13's views gave 258.6 ps at FF and the
+rebuild of release 1.0 129.1 ps. Those databases are gone, so the pins
+behind the two figures could not be examined.
 
 Each view was compared with OpenSTA on the same netlist and parasitics
 (``make view-compare``, part of ``make checks``): the setup and hold of
 every input and both clock-to-output arcs of every output, at SS, TT and FF,
 with the sign-off's driver, loads and derates applied to both. Every figure
 of the view must be within 2 ps of the analysis or pessimistic.
-On run top-16 every input and output lay between 0.5 ps optimistic and
-3.1 ps pessimistic at the three corners, and the tile's views at the
-tile's pins in the top between 0.3 ps optimistic and 2.3 ps pessimistic at
-SS and FF, so no amount needs to be added to a view.
+On run top-19 every input and output lay between 0.5 ps optimistic and
+3.8 ps pessimistic at the three corners, and the views of run tile-12 at
+the tile's pins in the top between 0.4 ps optimistic and 3.7 ps pessimistic
+at SS and FF, so no amount needs to be added to a view.
 
 ``pclk`` has no phase relation to ``core_clk`` in function mode. The APB
 bridge passes every request and acknowledge through two-flop synchronizers,
@@ -296,8 +297,49 @@ time.
 The sign-off times the block with a ``BUFx4_ASAP7_75t_R`` driving every
 input, clocks included, and 4 fF on every output. The Liberty views are
 written without the driver, so the SoC's own driver counts in its analysis.
-``core_clk`` presents 24.8 fF and ``pclk`` 2.8 fF in the SS view of run
-top-16.
+``core_clk`` presents 21.5 fF and ``pclk`` 2.7 fF in the SS view of run
+top-19.
+
+Inside the block the clock root ``core_clk`` keeps the tree's spacing rule
+``CTS_NDR_0`` through routing. In the final database of run top-19 (``make
+top-clock-root``, ``clock_root.txt``) it runs 107.5 um with 38 vias, and
+its least side gap to a wire of another net is at or above the rule's
+spacing on every layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - ``core_clk`` length (um)
+     - Least side gap (nm)
+     - Rule's spacing (nm)
+   * - M2
+     - 1.0
+     - 54
+     - 36
+   * - M3
+     - 2.5
+     - 54
+     - 36
+   * - M4
+     - 76.4
+     - 69
+     - 48
+   * - M5
+     - 6.3
+     - 72
+     - 48
+   * - M6
+     - 21.3
+     - 96
+     - 64
+
+Two other ruled roots, ``clknet_0_pclk`` (``CTS_NDR_15``) and
+``clknet_0_u_regs.pre_start_clk`` (``CTS_NDR_6``), come within 18 nm of
+another net on M2 against the rule's 36 nm. They run only 1.1 um and
+0.3 um on M2. The extraction, and so the views, include that coupling, but
+the sign-off holds ruled nets to the default spacing only and does not
+report it.
 
 Resets
 ------
@@ -419,9 +461,9 @@ on ``pclk``).
      - its clock
      - tester
      - input and output 4.0 ns, 0 ns (shift mode)
-     - 4,618.3 ps (whole design)
-     - 13.9 ps (whole design), 7.8 ps at SS
-     - top-13
+     - 4,606.0 ps (whole design)
+     - 13.4 ps (whole design), 12.6 ps at SS
+     - top-19
    * - ``core_rst_n``, ``presetn``
      - none
      - reset sources
@@ -432,8 +474,11 @@ on ``pclk``).
 
 The port slacks in function mode were measured with OpenSTA on the final
 netlist and parasitics of run top-13 and the function-mode constraints, with
-the reference registers that the sign-off chose at SS and at FF. The
-shift-mode figures are the sign-off's. ``scan_en`` is held low in function
+the reference registers that the sign-off chose at SS and at FF. They were
+not measured again by group for run top-19, whose sign-off gives only the
+worst output of each check. That is ``sync_found`` with 219.6 ps of setup
+at SS and ``dly_sample[40]`` with 30.2 ps of hold at FF. The shift-mode
+figures are those of run top-19's sign-off. ``scan_en`` is held low in function
 mode and high in shift mode by case analysis, and ``scan_out`` is gated to 0
 while ``scan_en`` is low.
 
@@ -462,12 +507,12 @@ along its strap.
      - 22
      - 35.538 to 485.538, every 50
      - 48.48, 98.48 and 148.48 up to x = 285.538, 48.48 beyond it
-     - top-16
+     - top-19
    * - ``VSS``
      - 22
      - 23.038 to 473.038, every 50
      - 35.98, 85.98 and 135.98 up to x = 273.038, 35.98 beyond it
-     - top-16
+     - top-19
 
 A ``VDD`` landing sits over the west SRAM and a ``VSS`` landing over the
 east one. The 3% static IR-drop limit of each rail is split between the
@@ -486,24 +531,25 @@ the assumed 6 mW each, and the sum adds the worst points of the two levels.
      - Run
    * - Tile, from its M6 pins
      - 0.5%
-     - 0.26% (1.79 mV)
-     - 0.24% (1.71 mV)
-     - tile-09
+     - 0.28% (1.99 mV)
+     - 0.28% (1.97 mV)
+     - tile-12
    * - Top, from the landings to the tile pins
      - 2.5%
-     - 1.91% (13.4 mV, at ``u_tile2``)
-     - 2.24% (15.7 mV, at ``u_dlybuf.u_sram0.u_ram``)
-     - top-13
+     - 1.99% (13.9 mV, at ``clock_port_delay_89`` by the ``core_clk``
+       pin)
+     - 2.11% (14.8 mV, at ``u_dlybuf.u_sram0.u_ram``)
+     - top-19
    * - Sum
      - 3%
-     - 2.17%
-     - 2.48%
-     - tile-09, top-13
+     - 2.27%
+     - 2.39%
+     - tile-12, top-19
 
-The engine draws 114.57 mW at TT (0.7 V, 25 C) in the sign-off of run
-top-13. The activity comes from the top testbench's run ``test=workload`` in
+The engine draws 114.96 mW at TT (0.7 V, 25 C) in the sign-off of run
+top-19. The activity comes from the top testbench's run ``test=workload`` in
 function mode with ``core_clk`` at 0.909 ns and ``pclk`` at 10 ns, over
-19.87 us (2,277 nJ). That run reads nine sectors of 1,800 to 2,000 slots
+19.87 us (2,285 nJ). That run reads nine sectors of 1,800 to 2,000 slots
 with both readers combined (COMBINE 0), WINDOW_K 6, DELAY 300 and about 1%
 of the words in the reads invalid, and the delay buffer runs throughout. The simulation has no
 cell delays, so glitch power is left out. The figure is an estimate, because
@@ -517,25 +563,25 @@ the SRAMs' share rests on their typical view and the assumed figure.
      - Basis
      - Run
    * - Eight tiles
-     - 89.77
-     - 11.22 mW each, the tile's figure on its own workload run
-     - tile-09
+     - 90.32
+     - 11.29 mW each, the tile's figure on its own workload run
+     - tile-12
    * - Two SRAMs, assumed
      - 12.00
      - 6 mW each
-     - top-13
+     - top-19
    * - Two SRAMs, Liberty
      - 6.25
      - the typical view's own power on the workload
-     - top-13
+     - top-19
    * - Top's own cells
-     - 6.54
-     - of which 2.82 mW in the clock network
-     - top-13
+     - 6.39
+     - of which 2.70 mW in the clock network
+     - top-19
    * - Engine
-     - 114.57
+     - 114.96
      -
-     - top-13
+     - top-19
 
 SRAM macro
 ----------
@@ -575,7 +621,8 @@ derate of 10% early and late on the macro's own cell delays, twice the 5% of
 the cells that are timed at their corner. The Liberty's access time is a
 flat 218 ps. With the derate, the read path into the buffer's read register
 keeps 463.7 ps of setup slack at SS, and the write data keep 23.7 ps of hold
-slack at FF (run top-13, OpenSTA on the final netlist and parasitics). Every
+slack at FF (run top-13, OpenSTA on the final netlist and parasitics, not
+measured again since). Every
 figure that rests on the macro (timing through it, power and IR drop) is an
 estimate until a memory with views at each corner and a layout replaces it.
 A replacement needs the pins and footprint of the kit's macro and a read
@@ -607,28 +654,28 @@ at 0 in function mode. The lengths come from ``chains.tsv`` of both levels.
      - 4,467
      - ``pclk``, then ``core_clk``
      - inverted
-     - top-13, tile-09
+     - top-19, tile-12
    * - 1
      - 356
      - 515
      - 4,476
      - ``core_clk``
      - as shifted in
-     - top-13, tile-09
+     - top-19, tile-12
    * - 2
      - 355
      - 514
      - 4,467
      - ``core_clk``
      - inverted
-     - top-13, tile-09
+     - top-19, tile-12
    * - 3
      - 356
      - 515
      - 4,476
      - ``core_clk``
      - as shifted in
-     - top-13, tile-09
+     - top-19, tile-12
 
 The scan flop ``SDFH`` has only a QN output, so every flop inverts the
 chain's data, and a chain of odd length delivers it inverted. The engine has
@@ -638,7 +685,7 @@ One lockup latch, ``scan_lockup0`` (``DLLx3_ASAP7_75t_L`` on ``pclk``, open
 while ``pclk`` is low), sits where chain 0 passes from its ``pclk`` flops to
 its ``core_clk`` flops, and no chain ends on a synchronizer's first stage.
 ``make checks`` traced all four chains on the final databases of runs
-top-13 and tile-09 and shifted a pattern through their final netlists at
+top-19 and tile-12 and shifted a pattern through their final netlists at
 these lengths and polarities.
 
 The shift mode is set by ``scan_en`` held high, which makes every scan flop
@@ -648,8 +695,8 @@ way, 40% of the period. The resets stay asynchronous. The bridge's crossings
 lose their hold check, as in function mode, while chain 0's crossing through
 the lockup latch keeps both checks. The tile's shift constraints give its
 ports 40% of the period in the same way. The shift simulation holds both
-resets high and every functional input at 0. Run top-13's shift mode has
-+4,618.3 ps of setup slack at SS and +7.8 ps and +13.9 ps of hold slack at
+resets high and every functional input at 0. Run top-19's shift mode has
++4,606.0 ps of setup slack at SS and +12.6 ps and +13.4 ps of hold slack at
 SS and FF.
 
 Capture with both clock pins on one tester clock is timed only as function
@@ -731,7 +778,7 @@ analysis over the slews at the pin and at the clock pin, and the
 clock-to-output tables are indexed by the load beyond the pin. The top's
 outputs therefore carry no pin capacitance, since their own nets are
 inside the tables. The tile's outputs still carry their nets' capacitance
-(0.07 to 0.14 fF), which the top's layout was built with.
+(0.04 to 0.19 fF in run tile-12), which the top's layout was built with.
 
 Each SDC stands alone. It is the level's constraints as read on its final
 database at SS and written back as plain commands, so every port delay names
@@ -744,6 +791,59 @@ timing exceptions are given only in the source constraints in
 The SoC times the engine through the top's Liberty views. A flat analysis
 needs both levels' netlists and parasitics. The SRAM's abstract and
 Liberty view come from the kit.
+
+Changes since release 1.0.1
+---------------------------
+
+The die, the pins, the tile's outline, the bump landings, the budgets and
+the function are unchanged. For the SoC the following changed in release
+1.0.2 (runs tile-12 and top-19).
+
+- The layouts are new. Synthesis no longer follows the path of the
+  checkout, which gave the tile 25,265 cells (25,318 in run tile-11), and
+  every view, netlist, GDS and SPEF changed with it.
+- The mean ``core_clk`` arrival at the top's registers fell from 490.8 to
+  461.1 ps at SS, from 376.0 to 353.5 ps at TT and from 313.4 to 294.5 ps
+  at FF, so the SoC's tree must be balanced to the new means. The port
+  registers lie within 24.4 ps of the mean (35.0 ps in run top-16), and
+  the worst clock slew at TT is 24.2 ps (against 60 ps).
+- ``core_clk`` keeps its spacing rule through routing (see Clocks). In run
+  top-16 it was routed without the rule, with gaps down to 24 nm. Its pin
+  presents 21.5 fF in the SS view (24.8 fF in run top-16), and ``pclk``
+  2.7 fF (2.8 fF).
+- The tile's ECO repairs in up to three rounds, each on the extracted
+  layout of the round before, and stops the flow where a miss is left.
+  Each round's extraction runs in a session of its own, so the final
+  database no longer carries extracted parasitics (60.3 MB, against 81 MB
+  in the first build of run tile-12). The tile closes with +0.9 ps of setup
+  at SS (+4.6 ps in run tile-11).
+- The top's route stage repairs setup a second time, after the hold
+  buffers of its repair at global route are legalized, where setup at SS is
+  short of the stage's 10 ps margin. In run top-19 setup was +11.5 ps at
+  that point, so the second repair did not run.
+- A closing stage's guard refuses a corner's fall beyond the 5 ps tolerance
+  only where that corner ends below the input's worst margin of the same
+  check. Under the old rule run top-18 stopped in its first ECO pass,
+  because hold at SS fell from +30.6 to +23.0 ps while the worst hold, at
+  FF, rose from +7.3 to +15.2 ps.
+- The synchronizers' second stages (``sync_q_reg``) stay plain flops at the
+  scan swap. The path-independent synthesis had renamed them, and run
+  top-18 had put them into the chains. The top again has 1,422 scan flops
+  and 12 plain synchronizer flops.
+- Run top-19 was closed by a threshold swap. Setup at SS was -9.3 ps after
+  routing, and the ECO's two passes left it at -9.9 and then -10.7 ps. One
+  swap (``_13259_``, ``OR4x2_ASAP7_75t_R`` to ``OR4x2_ASAP7_75t_L``) on the
+  path from ``u_tile4``'s ``res_data[18]`` into the argmax took it to
+  +14.5 ps. In shift mode one hold swap (``wire5955``, ``BUFx6f`` from LVT
+  to RVT) took hold at SS from +2.4 to +12.2 ps. The sign-off of run top-19
+  passed with +14.5 ps of setup at SS and +25.2 ps and +13.4 ps of hold at
+  SS and FF in function mode.
+- A flat analysis with both levels' netlists and parasitics (``make
+  checks`` on runs top-19 and tile-12) meets setup by 4.2 ps at SS, on a
+  path that ends in a tile's interpolator, and hold by 27.6 ps at SS and
+  10.2 ps at FF. ``core_clk`` reaches the engine's 17,811 flops within
+  54.6 ps at SS and 45.6 ps at FF, against 100 ps. A four-state simulation
+  of the final netlist still leaves no control output unknown after reset.
 
 Changes since release 1.0
 -------------------------
@@ -821,19 +921,26 @@ README lists the rest. Those that touch integration follow.
        third's in the stored order of one cell's pin access points, while
        the DEF, GDS, parasitics, netlists and views were equal. A machine
        of another CPU was not tried, and the machine that built release
-       1.0 routed the tile differently from this one.
+       1.0 routed the tile differently from this one. Run top-19 was
+       built in one clone only.
      - Take the committed files in ``views/``; ``make signoff`` judges
        them as they are.
      - release-1.0.2
    * - The tile's views give each output its own net's capacitance
-       (0.07 to 0.14 fF), which their tables already hold.
-     - Hold and setup through ``res_data`` read about 0.3 ps late inside
-       the engine. The top's views have bare outputs.
-     - tile-10, tile-11
+       (0.04 to 0.19 fF), which their tables already hold.
+     - Setup and hold through ``res_data`` lie within 0.6 ps of a flat
+       analysis inside the engine. The top's views have bare outputs.
+     - tile-12, top-19
+   * - Two ruled clock roots, ``clknet_0_pclk`` and
+       ``clknet_0_u_regs.pre_start_clk``, come within 18 nm of another net
+       on M2 (1.1 um and 0.3 um of wire), against their rule's 36 nm.
+     - The extraction and the views include the coupling. The sign-off
+       does not check a rule's spacing.
+     - top-19
    * - The SRAM has no layout and a typical view only.
      - The memory's layout must be merged, and timing, power and IR drop
        through it are estimates.
-     - top-13
+     - top-19
    * - Capture across the two clock domains with one tester clock, and the
        change of ``scan_en``, are not timed.
      - Test patterns must treat captures across the bridge as unknown.

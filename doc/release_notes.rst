@@ -1,6 +1,306 @@
 Hailar-SMD release notes
 ========================
 
+Release 1.0.2
+-------------
+
+Release 1.0.2 is commit 1a48758, with the hand-off files of runs tile-12
+and top-19 committed in ``views/``. It replaces release 1.0.1 (runs
+tile-11 and top-16), whose GDS, netlists and parasitics were not in the
+repository when it was released and whose top could be rebuilt only from
+clones whose paths had the release build's lengths. The RTL is that of commit 3735969, and no
+target of the specification moved.
+
+Changes since release 1.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every hand-off file is in the repository. ``views/LEVEL`` holds the
+  GDS, the final database, the final netlist, the netlist with supplies,
+  the synthesis netlist and the parasitics compressed with ``gzip -n``,
+  and the abstract, Liberty views, constraints and chain lists as text.
+  The kit has one set of extraction rules, so one nominal SPEF serves
+  the SS, TT and FF libraries. ``make signoff`` unpacks the committed
+  databases and netlists, writes the GDS, parasitics and views from them
+  and judges them; ``make rebuild`` builds both levels from the RTL and
+  judges that build in the same way.
+- Synthesis splits one wire at a time in name order. ``splitnets`` had
+  made its new wires in heap order, which followed the lengths of the
+  checkout's and build folder's paths, so that one RTL gave two top
+  netlists (8,352 and 8,277 cells).
+- The closing stages (the route stage's repair at global route, both ECO
+  passes and the threshold swaps) compare their result with their input
+  and stop the flow, keeping no output database, where a corner falls by
+  more than 5 ps to below the input's worst margin of the same check, or
+  a pin newly breaks a slew or capacitance limit. On the other top
+  netlist the flow had gone on to GDS with setup at -2,054 ps.
+- The route stage repairs setup once more after its hold buffers are
+  legalized, where setup at SS is short of the stage's margin. On the
+  other netlist the legalization of 1,497 hold buffers had taken setup
+  from +10.5 to -17.0 ps (run top-17).
+- The top's ECO estimates the nets it makes from placement. Without that
+  source its second pass had routed hold buffers' nets far up the west
+  edge, with 1.25 ns slews.
+- The top's trunk balance judges the clock nets routed in detail and
+  extracted, with every clock rule kept, and ``core_clk`` keeps its
+  double-spacing rule ``CTS_NDR_0`` to the final layout. Release 1.0.1
+  had routed it at default width and spacing.
+- The tile's ECO repairs in up to three rounds on the extracted layout of
+  the round before, and stops the flow on any miss it leaves. Each
+  round's extraction runs in a session of its own, so that the tile's
+  database carries no extracted parasitics (60.3 MB against 81.1 MB).
+- The synchronizers' second stages (``sync_q_reg`` in the new netlists)
+  stay plain flops at the scan swap, and the crossing configuration names
+  the core side's synchronizer inputs as the new synthesis names them.
+- The tile's stage summaries print the spread of the clock's arrival at
+  the flops beside the tool's worst pair skew, which pairs a flop with a
+  clock gate and adds the uncertainty.
+- The router's stop on a pin without an access point (DRT-1231) is no
+  longer a tool item: an incremental route of run top-19's final database
+  with no edit ran through with no violation, as on the databases of runs
+  top-14, top-16 and top-18. The ECOs keep their removal of wires that end
+  at a worker's edge, and their retry, as a precaution.
+
+These are recorded in *Synthesis independent of the checkout's path*,
+*Top: the clock root keeps its spacing rule, and the trunk balance judges
+routed clock nets*, *Tile: the path-independent netlist, and an ECO that
+repairs in rounds*, *Top: the other netlist closed*, *Top: the guard's
+rule, plain synchronizer stages, and closure by a threshold swap* and
+*Release 1.0.2: the hand-off in the repository and rebuilds from any
+path*.
+
+Runs and figures
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile, run tile-12
+     - Top, run top-19
+   * - Setup at SS (ps)
+     - +0.9
+     - +14.5
+   * - Hold, worst (ps)
+     - +10.2 (FF)
+     - +12.6 (shift, SS)
+   * - Port skew (ps)
+     - 17.1
+     - 24.4
+   * - Clock slew at TT (ps)
+     - 28.8
+     - 24.2
+   * - Static IR drop
+     - 0.28%
+     - 2.11%
+   * - Power on the workload (mW)
+     - 11.29
+     - 114.96 (engine)
+   * - Cells without taps and fill
+     - 25,965
+     - 14,527 own
+
+Hand-off files
+~~~~~~~~~~~~~~
+
+*Hailar-SMD integration*, section Hand-off views, describes each file. The
+sums below are quoted from the committed manifests. The GDS and SPEF
+carry no dates.
+
+``smd_tile``, run tile-12, collected at commit 54fa110 (``views/smd_tile/manifest.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - sha256
+     - Committed as
+     - Committed sha256
+   * - ``smd_tile.gds``
+     - 38,032,948
+     - ``533f0cdc7102097969473134078ba87ced1b457b3cf2e7fcd205520d2f8540d7``
+     - ``smd_tile.gds.gz``
+     - ``a70a2fe286a05358ab7b88fc0bf3df823161f6830dd80dc4b5003e1d0c9c480e``
+   * - ``smd_tile.odb``
+     - 60,306,041
+     - ``a617876695d9c6c1b2f372fb9e45af95a4002a720655fb846ec29258ed902e75``
+     - ``smd_tile.odb.gz``
+     - ``006c17609dc24e58ff3f8b215d5d96505f72075260706e54a2553338579efeec``
+   * - ``smd_tile.lef``
+     - 29,969
+     - ``ee4b164373abb8f864c28b77fd55fed0212f24a4cc7bcca8b23edd67938f8a40``
+     - as is
+     - same
+   * - ``smd_tile_SS.lib``
+     - 451,473
+     - ``15bc4f81e9a6ecc51f0577964d366c30b81314a36f5b162f919331817cb8bab9``
+     - as is
+     - same
+   * - ``smd_tile_TT.lib``
+     - 447,667
+     - ``bbe9c956eaa4ddbdc2ce01a7fbcd74b688207eeb009bcd43b9ab9acf87c5c5a7``
+     - as is
+     - same
+   * - ``smd_tile_FF.lib``
+     - 443,943
+     - ``bf97fc532630eb9cbff5601149d3a88c49609f2900f4b9fd4ebfef0b4acd3893``
+     - as is
+     - same
+   * - ``smd_tile.v``
+     - 2,759,912
+     - ``42cb25d6f9fd53f86baf171be42d4c940bfaaebe6c235d748095d6a49739f2d8``
+     - ``smd_tile.v.gz``
+     - ``f14567f37a7c70fdb1d8d94604fcf0b57e85c81bdae9b705e7440a75ec5f062b``
+   * - ``smd_tile_pg.v``
+     - 3,538,904
+     - ``e55248fc15a6a74784b7e5438d8539464e28f8a0a3ac1da56246fc3f336234f8``
+     - ``smd_tile_pg.v.gz``
+     - ``ab21a51616fd4b0e44a7a4805e3c564662042d092953b54a449d353bef1ef444``
+   * - ``smd_tile_synth.v``
+     - 2,837,016
+     - ``698a1542f723073804db71e72d452280b0fa0ace9e0e21e5594cdea39b4d4871``
+     - ``smd_tile_synth.v.gz``
+     - ``e7cd2af6963349f8975738e2d0d90452c91d0ec4801fa2af30a410dc66e801d6``
+   * - ``smd_tile_nominal.spef``
+     - 40,181,108
+     - ``f6828a7936775323973596a47a19c3c23010358b795e29c813e7ea4e2decc529``
+     - ``smd_tile_nominal.spef.gz``
+     - ``4b80d490a5367ccc6c97f038567c53df8380d04b40858b71447a1d1b0ca44a07``
+   * - ``smd_tile_func.sdc``
+     - 77,696
+     - ``1f3e4ac5956b7585dd5713109b6a3dece803f8311cd65abcf298c66c46cb9335``
+     - as is
+     - same
+   * - ``smd_tile_shift.sdc``
+     - 76,133
+     - ``f4adc092c3333dff9a1239882108556c65bb48afe5e09f8c7abb241576a4ebf6``
+     - as is
+     - same
+   * - ``smd_tile_chains.tsv``
+     - 63,762
+     - ``039c3e8967204d8b5f33e3f73003da9dd997f4decf0820037297e0d4bbc1796f``
+     - as is
+     - same
+   * - ``smd_tile_slices.tsv``
+     - 87,908
+     - ``a62b7dcd4b6aa14e6efc7f8f0cbc06a02a2ec3ef57c207b0ab53ffc4442c9c45``
+     - as is
+     - same
+
+``hailar_smd``, run top-19, collected at commit bdc17a0 (``views/hailar_smd/manifest.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - sha256
+     - Committed as
+     - Committed sha256
+   * - ``hailar_smd.gds``
+     - 99,890,008
+     - ``1bb3abaa01291aec9ae848a1e9cdff4fb442e6294dd04deb1790c7b27f068783``
+     - ``hailar_smd.gds.gz``
+     - ``073a523b7fd1b7feec69f4a1758436988b6e781d6d878c32e761fb996f427f3c``
+   * - ``hailar_smd.odb``
+     - 163,108,853
+     - ``ac89867dae431318d07e8c75b58309d532b8d9468a350930e3544ff390722e52``
+     - ``hailar_smd.odb.gz``
+     - ``9ff6b26421daf75dd133a8b725d32d24ffd2255d8ed8726c675d7d93703ee5ef``
+   * - ``hailar_smd.lef``
+     - 52,136
+     - ``d5ec6cf132ee67a583d0c1f9c59e67cd0062fc705ac80d6bb33ef144f7c576c6``
+     - as is
+     - same
+   * - ``hailar_smd_SS.lib``
+     - 913,815
+     - ``9dca7a10c715a3a3c482b37a780991ddf52aa3d0d8ad7e86b9b8b4d3cab11428``
+     - as is
+     - same
+   * - ``hailar_smd_TT.lib``
+     - 913,289
+     - ``e6e1f53902f7c1f1bbc610e85004dc7d7b8f70a4415261dc49051d85db731d1d``
+     - as is
+     - same
+   * - ``hailar_smd_FF.lib``
+     - 912,198
+     - ``6324636ff853a383eaa08cda04e5c990753f4aae74c3089e35cc795d4142aaa0``
+     - as is
+     - same
+   * - ``hailar_smd.v``
+     - 1,549,484
+     - ``8b1c939d72bf3823a067115e922a45f794313c541bacc9cab980b8dece996a89``
+     - ``hailar_smd.v.gz``
+     - ``a1f7f19b48a527b28c4124b20221851da0621aaaf2a2c302804b5f34e8238102``
+   * - ``hailar_smd_pg.v``
+     - 1,985,336
+     - ``ca09e9269376d6d21fdb079097cee8d8787344d2217ef045bba3e08231335c67``
+     - ``hailar_smd_pg.v.gz``
+     - ``e04c8b0e6ab76fb1b06cdc45fc9447c3936473273923490179a69d7bc9b2c195``
+   * - ``hailar_smd_synth.v``
+     - 1,084,772
+     - ``eaa07376237c603dbbf6a2a6ca7b0efeb21849bd9118ec48574026acbace0b23``
+     - ``hailar_smd_synth.v.gz``
+     - ``2885acca75ae2bc3b6cbc80a70636518c587539efa8ca984d8af25dc558ac4c7``
+   * - ``hailar_smd_nominal.spef``
+     - 32,635,758
+     - ``2eb9b5cff74cf2b7e6fef69192977f8bf9148652a53a08db428c996ad524a2b9``
+     - ``hailar_smd_nominal.spef.gz``
+     - ``0896ba799faf68b205922e3fc54b78dadc814bd75cfafb5ff20c0540df693693``
+   * - ``hailar_smd_func.sdc``
+     - 121,977
+     - ``495fd40f18f74cbba9c0a37131f1594d09268ebe60109a6dafc6980441ef5be3``
+     - as is
+     - same
+   * - ``hailar_smd_shift.sdc``
+     - 126,004
+     - ``fb272a39597d979f0a7969dac02d4cb7ecdc9144539242e4b48bc669c36fbde1``
+     - as is
+     - same
+   * - ``hailar_smd_chains.tsv``
+     - 54,998
+     - ``a3e6eb8911dbc05780cf0ad611f7f8d814fa1f4b8a65e2695ae1d6b014e7f16b``
+     - as is
+     - same
+
+Verdicts
+~~~~~~~~
+
+From the run record *Release 1.0.2: the hand-off in the repository and
+rebuilds from any path*: a fresh clone of commit 1a48758 at a path of 35
+characters with an empty build folder ran ``make signoff
+SIGNOFF_ARGS=--release`` in 35 minutes and printed::
+
+    SIGNOFF PASS smd_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS hailar_smd: 30 passed; not applicable: lock, frozen, antenna, faults
+    smd_tile: pass, 14 files and their committed copies match views/smd_tile/manifest.tsv
+    hailar_smd: pass, 13 files and their committed copies match views/hailar_smd/manifest.tsv
+
+``rebuilt`` and ``record`` passed at both levels, and every group of
+``make checks`` passed. ``make signoff`` judges the committed layout and
+runs no synthesis, placement or routing. The flow from the RTL gave the
+same synthesis netlists and tile hand-off files (but the database's
+access-point order) in three clones of commit 3e7101e; the top of this
+release was built from the RTL in one clone.
+
+What is open
+~~~~~~~~~~~~
+
+- The tile's final database differs between clones in the stored order
+  of one cell's pin access points, while every other hand-off file
+  repeats. The top of this release was built in one clone.
+- Repeatability on a machine with another CPU was not tried.
+- The tool item ``balance_clock_root`` in ``signoff/pending`` (GRT-0183
+  on a ruled ``core_clk`` in an incremental global route, not seen again
+  on this release's databases).
+- The tile's setup margin is +0.9 ps, since its ECO's repair stops with a
+  few endpoints short of its margin.
+- The tile's pipeline-gate mutant survives the sign-off's mutant check;
+  the project's clock-gate check catches it.
+- The SRAM has no layout and a typical view only; capture across the two
+  clock domains with one tester clock, and the change of ``scan_en``, are
+  not timed.
+
 Release 1.0.1
 -------------
 

@@ -103,3 +103,61 @@ as a new run must). The top routed alike in all three clones (setup
 +14.2 ps at SS, hold +7.3 ps at FF, 0 DRC, ``core_clk`` on ``CTS_NDR_0``)
 and stopped in the first ECO pass, whose guard refused hold at SS falling
 from +30.6 to +23.0 ps while hold at FF rose to +15.2 ps.
+
+The release layouts
+-------------------
+
+The guard's rule was changed (a fall beyond the tolerance is refused only
+below the input's worst margin), the synchronizers' second stages were
+kept out of the chains, and the tile's ECO was given a session of its own
+for each round's extraction. Both levels were then built from the RTL in
+this checkout's build folder (``/var/cache/hailar/main-build``) from 21:29
+UTC on 2026-12-22, the tile at commit d58cd01 (whose tile flow is that of
+commit 3e7101e) and its ECO again at commit bdc17a0 in a scratch clone whose final database was copied in with its
+stamps (run tile-12, *Tile: the path-independent netlist, and an ECO that
+repairs in rounds*), the top at commit 68fe960 on the tile's views (run
+top-19, *Top: the guard's rule, plain synchronizer stages, and closure by
+a threshold swap*). The tile's netlist was the three clones' (sha256
+698a1542...), and so was the top's (eaa07376...). Each level's whole
+sign-off with ``--record`` passed on that build::
+
+    SIGNOFF PASS smd_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+    SIGNOFF PASS hailar_smd: 30 passed; not applicable: frozen, antenna, faults, record
+
+``make checks`` passed every group on it, and ``make handoff-views``
+committed the hand-off files in commit 1a48758 (79 MB, the tile's
+database 11.6 MB and the top's 26.9 MB compressed).
+
+The release sign-off
+--------------------
+
+A fresh clone of commit 1a48758 at ``/var/cache/hailar/release-1.0.2-run``
+(35 characters, a length not used by an earlier clone of this project),
+with an empty build folder inside it, ran ``make signoff
+SIGNOFF_ARGS=--release`` from 00:46 to 01:21 UTC on 2026-12-23 (35
+minutes), beside run top-17's sign-off and a router retry (load average
+17 to 30). The stages' thread counts are the pinned ones, and the
+sign-offs ran with ``-j 8`` (tile) and ``-j 11`` (top). It printed::
+
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS smd_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS hailar_smd: 30 passed; not applicable: lock, frozen, antenna, faults
+    smd_tile: pass, 14 files and their committed copies match views/smd_tile/manifest.tsv
+    hailar_smd: pass, 13 files and their committed copies match views/hailar_smd/manifest.tsv
+
+and exited 0. Every group of ``make checks`` passed on the unpacked
+layouts (floorplans, SLVT share, scan chains and shift, four-state and
+reset fold at both levels, clock gates, flat timing and skew, and the
+view comparisons). ``lock`` had nothing to compare in that clone, whose
+parent folder holds no copy of the locked limits; the build of the same
+views in this checkout passed it at both levels.
+
+The database of run tile-12 that the release judges is the one written
+after the ECO's extraction moved to a session of its own. Its DEF, GDS,
+netlists and views are those of the database that the tile's own
+``--record`` run judged, and the release run's tile sign-off gave the
+same figures (``record`` passed).

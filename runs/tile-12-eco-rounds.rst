@@ -64,3 +64,67 @@ The tile's ECO is therefore held to leaving no miss, not to its input's
 slack. Why ``repair_timing`` stops after one swap a round, with 5 to 8
 endpoints still short of its 10 ps margin, was not found. The tile closes
 with less setup margin than run tile-11 (+4.6 ps).
+
+The database's size
+-------------------
+
+Run tile-12's final database was 81.1 MB (19.8 MB compressed) against run
+tile-11's 60.3 MB (11.7 MB), with almost the same cells, nets, guides and
+access points. It held 234,956 capacitance nodes and 209,026 resistance
+segments where run tile-11's held none: each round's extraction ran in the
+ECO's own session, so the rounds after the first wrote the database with
+the previous round's parasitics in it. Destroying them before writing
+left 70.6 MB (16.6 MB compressed), because the freed table entries stay in
+the file.
+
+Each round's extraction now runs in a session of its own on the database
+that the round has just written (``flow/extract.tcl``, started from
+``flow/tile/eco.tcl``). On the routed tile that session's SPEF equals the
+in-session extraction's byte for byte but the date. The ECO was run again
+with it on run tile-12's routed database (commit bdc17a0): the same three
+rounds and figures, and the same DEF, netlist, Liberty views, abstract and
+parasitics, with a final database of 60.3 MB (11.6 MB compressed). That
+database is the one in ``views/smd_tile``.
+
+Sign-off
+--------
+
+The whole sign-off with ``--record`` ran on the build of commit bdc17a0
+(on the database written before the fix above, whose layout is the
+same)::
+
+    SIGNOFF PASS smd_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run tile-11
+     - Run tile-12
+   * - Setup at SS (ps)
+     - +4.6
+     - +0.9
+   * - Hold at FF (ps)
+     - +8.2
+     - +10.2
+   * - Synthesis cells
+     - 25,318
+     - 25,265
+   * - Cells without taps and fill, final
+     - 26,235
+     - 25,965
+   * - Utilization, final
+     - 59.0%
+     - 58.4%
+   * - Port skew (ps)
+     - 13.8
+     - 17.1
+   * - Clock slew at TT (ps)
+     - 27.9
+     - 28.8
+   * - Static IR drop
+     - 0.32%
+     - 0.28%
+   * - Power on the workload (mW)
+     - 11.35
+     - 11.29

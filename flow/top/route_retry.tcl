@@ -1,4 +1,4 @@
-# Repro of the tool item eco_router_access: an incremental global and
+# The router's stop that the ECOs guard against: an incremental global and
 # detailed route of a routed top database with no edit, on the ECO's layer
 # settings and thread count. The router's stop on a pin without an access
 # point (DRT-1231) ends the script with an error; a route that runs through

@@ -201,8 +201,9 @@ top-balance-incremental: | $(SLOW_LIBS) $(FAST_LIBS)
 	$(TOP_ENV) $(TOP_CORNERS_ENV) $(TOP_ROUTE_ENV) INPUT=$(INCREMENTAL_INPUT) \
 	  $(OPENROAD) -exit -log $(TOP)/balance_incremental.log flow/top/balance_incremental.tcl
 
-# Repro of the tool item eco_router_access: an incremental route of a
-# routed database with no edit, by default the final one. Another build's
+# The router's stop on a pin without an access point (DRT-1231), which
+# the ECOs guard against: an incremental route of a routed database with
+# no edit, by default the final one. Another build's
 # database can be given as RETRY_INPUT.
 RETRY_INPUT ?= $(TOP)/final.odb
 .PHONY: top-route-retry

@@ -15,59 +15,58 @@ The engine is two hardened levels: the tile `smd_tile`, placed eight times
 decision, seed engine, delay buffer and APB registers. The specification,
 interface and integration notes are in `doc/`.
 
-![Routed top, run top-16](runs/img/top_final.png)
+![Routed top, run top-19](runs/img/top_final.png)
 
 Status
 ------
 
-Release 1.0.1 is commit 8cc638f, with the hand-off files of runs tile-11
-and top-16 (release notes in `doc/release_notes.rst`, run record
-`runs/release-1.0.1.rst`). Since commit 6acd46a those files are in the
-repository (`views/`: GDS, final database, netlists and parasitics
-compressed), and `make signoff` judges them without rebuilding: from a
-clean clone of commit 6acd46a it gave SIGNOFF PASS at both levels with
-`make checks` and the hand-off comparison passing, in 60 minutes
-(`runs/release-1.0.2.rst`). Release 1.0.2 is not made: its tile (run
-tile-12) closes, but its top (run top-18) stops in the ECO, whose guard
-refuses a result that is worse than its input at one corner although
-every margin stays positive (What is open). From a fresh clone of commit 8cc638f with an
-empty build folder, `make signoff SIGNOFF_ARGS=--release` built both
-levels from the RTL in 89 minutes on 15 threads and gave SIGNOFF PASS at
-both levels, `rebuilt` and `record` included; `make checks` and the
-hand-off comparison passed, and every hand-off file equals the committed
-manifests. That clone's paths have the lengths of the clone that made the
-views (What is open). The RTL is frozen at
-commit 3735969. An earlier build of 1.0.1 (commit f34917c, runs tile-10
-and top-14) failed `make checks` on the tile's utilization and is
-superseded; release 1.0's layouts (runs tile-09 and top-13) are replaced.
+Release 1.0.2 is commit 1a48758, with the hand-off files of runs tile-12
+and top-19 in `views/` (GDS, final database, netlists and parasitics
+compressed, 79 MB; release notes in `doc/release_notes.rst`, run record
+`runs/release-1.0.2.rst`). From a fresh clone of commit 1a48758 at a path
+of 35 characters, not used before, with an empty build folder, `make
+signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS at both levels with
+`rebuilt` and `record`, every group of `make checks` passed, and the
+hand-off comparison matched every file, in 35 minutes. The RTL is frozen at commit
+3735969. Release 1.0.1 (commit 8cc638f, runs tile-11 and top-16) is
+replaced.
 
-Figures name their run. Tile figures are from the sign-off of run tile-11,
-top figures from the sign-off of run top-16 (`runs/signoff.csv`) and `make
-checks` on its build, function figures from `make test` on the frozen RTL.
-Timing is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with
-5% derates and 25 ps (setup) and 8 ps (hold) of uncertainty.
+Both levels of 1.0.2 were built from the RTL in one build folder, the
+tile with the flow of commit 3e7101e and its ECO at commit bdc17a0, the
+top with the flow of commit 68fe960, and each passed a whole
+sign-off with `--record` there: SIGNOFF PASS smd_tile (28 passed) and
+SIGNOFF PASS hailar_smd (30 passed), with every group of `make checks`
+passing on the same build. The other top netlist (run top-17) was taken
+through the same flow to a sign-off that failed only `rebuilt` and
+`record`, as a proof of the flow (`runs/top-17-other-netlist.rst`).
+
+Figures name their run. Tile figures are from the sign-off of run tile-12,
+top figures from the sign-off of run top-19 (`runs/signoff.csv`) and `make
+checks` on its build, function figures from those sign-offs on the frozen
+RTL. Timing is at SS (0.63 V, 100 C) for setup and at SS and FF for hold,
+with 5% derates and 25 ps (setup) and 8 ps (hold) of uncertainty.
 
 | Target | Required | Measured | State |
 |---|---|---|---|
-| Core clock | 1.1 GHz (0.909 ns) | tile +4.6 ps (tile-11); top +12.7 ps (top-16); flat +8.0 ps (top-16) | met |
-| Hold | no violation at SS and FF | tile +8.2 ps at FF (tile-11); top +10.2 ps at FF (top-16); flat +8.2 ps at FF (top-16) | met |
+| Core clock | 1.1 GHz (0.909 ns) | tile +0.9 ps (tile-12); top +14.5 ps (top-19); flat +4.2 ps (top-19) | met |
+| Hold | no violation at SS and FF | tile +10.2 ps at FF (tile-12); top +12.6 ps in shift at SS, +13.4 ps at FF (top-19); flat +10.2 ps at FF (top-19) | met |
 | Sync latency | within 19 cycles | 17 cycles | met in simulation |
 | Throughput | 8 samples a cycle | 8.0 | met in simulation |
-| Bit-exact outputs | equal to the reference model | 11 top and 8 tile runs, and gate-level runs | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile 30/30 and 18/20 (tile-11 sign-off), top 29/30 and 18/20 (top-16 sign-off) | met |
-| Clock gating | gates closed when idle | 16 gates checked in every bench run by `make gating` (commit 173316c); on the workload 78.6% of the tile's and 83.2% of the top's gate cycles are gated | met in simulation |
-| Coverage | 90% of lines and branches | tile 100% and 100% (tile-11 sign-off), top 99.8% and 98.5% (top-16 sign-off) | met |
-| Engine size | about 225,000 cells | 8 x 26,235 (tile-11) + 13,946 at the top (top-16), without taps and fill = 223,826 | met |
-| Outline | tile at most 6,350 um2, engine box at most 104,000 um2 | tile 6,345 um2 (tile-11), engine 102,751 um2 (top-16) | met |
-| Tile utilization | 58% | 57.4% placed, 59.0% routed (tile-11); `make checks` allows 2 points | met |
-| SLVT share | at most 32% of cells | tile 8.5% (tile-11), top 10.2% (top-16) | met |
-| Scan | four chains a tile and four in the top | traced and shifted on the final netlists (top-16 build, `make checks`) | met |
-| Core skew | within 100 ps | flat 63.8 ps at SS, 53.0 ps at FF (top-16) | met |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.32% (tile-11); top 2.12% (top-16) | met |
-| Port skew | within 45.45 ps of the mean | tile 13.8 ps (tile-11); top 35.0 ps (top-16; by edge and corner in `port_spread_*.txt`: 35.0 ps at SS, 22.1 at TT, 14.9 at FF) | met |
-| Clock slew | at most 60 ps at TT | tile 27.9 ps (tile-11); top 20.5 ps (top-16) | met |
-| Power on the workload | reported | tile 11.35 mW (tile-11); engine 115.72 mW at TT (top-16) | reported |
-| Views against OpenSTA | within 2 ps or pessimistic | top ports 0.5 ps optimistic to 3.1 ps pessimistic at SS, TT and FF; tile pins 0.3 ps optimistic to 2.3 ps pessimistic at SS and FF (top-16, `make view-compare`) | met |
+| Bit-exact outputs | equal to the reference model | every bench run on RTL and netlists (tile-12 and top-19 sign-offs) | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile 100% and 90% (tile-12 sign-off), top 96.7% and 90% (top-19 sign-off) | met |
+| Clock gating | gates closed when idle | 16 gates checked in every bench run by `make gating` (top-19 build); on the workload 78.6% of the tile's and 83.2% of the top's gate cycles are gated | met in simulation |
+| Coverage | 90% of lines and branches | tile 100% and 100% (tile-12 sign-off), top 99.8% and 98.5% (top-19 sign-off) | met |
+| Engine size | about 225,000 cells | 8 x 25,965 (tile-12) + 14,527 at the top (top-19), without taps and fill = 222,247 | met |
+| Outline | tile at most 6,350 um2, engine box at most 104,000 um2 | tile 6,345 um2 (tile-12), engine 102,751 um2 (top-19) | met |
+| Tile utilization | 58% | 58.4% final (tile-12); `make checks` allows 2 points | met |
+| SLVT share | at most 32% of cells | tile 10.5% (tile-12), top 9.0% (top-19) | met |
+| Scan | four chains a tile and four in the top | traced and shifted on the final netlists, no synchronizer flop in a chain (top-19 build, `make checks`) | met |
+| Core skew | within 100 ps | flat 54.6 ps at SS, 45.6 ps at FF (top-19) | met |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.28% (tile-12); top 2.11% (top-19) | met |
+| Port skew | within 45.45 ps of the mean | tile 17.1 ps (tile-12); top 24.4 ps (top-19; by edge and corner in `port_spread_*.txt`: 24.4 ps at SS, 17.5 at TT, 19.8 at FF) | met |
+| Clock slew | at most 60 ps at TT | tile 28.8 ps (tile-12); top 24.2 ps (top-19) | met |
+| Power on the workload | reported | tile 11.29 mW (tile-12); engine 114.96 mW at TT (top-19) | reported |
+| Views against OpenSTA | within 2 ps or pessimistic | top ports 0.5 ps optimistic to 3.8 ps pessimistic at SS, TT and FF; tile pins 0.4 ps optimistic to 3.7 ps pessimistic at SS and FF (top-19 build, `make view-compare`) | met |
 
 What is open
 ------------
@@ -75,42 +74,38 @@ What is open
 Each item is listed in `signoff/pending` with its figure, cause and the
 attempts made, or explained in the run records.
 
-- Release 1.0.2 is open. Three clean clones of commit 3e7101e (paths of
-  23, 37 and 50 characters, build folder inside or linked) built the same
-  synthesis netlists (sha256 698a1542... for the tile, eaa07376... for the
-  top) and the same tile hand-off files but one: the tile's final database differs in the stored order of the
-  access points of one cell's pins (`runs/release-1.0.2.rst`). The top
-  (run top-18) routed with `core_clk` on its spacing rule, setup +14.2 ps
-  at SS and hold +7.3 ps at FF, and then stopped in all three clones: the
-  first ECO pass raised hold at FF to +15.2 ps but lowered hold at SS
-  from +30.6 to +23.0 ps, and the guard refuses any fall over 5 ps. On
-  the other top netlist (run top-17) the route stage's repair at global
-  route lowered setup at SS from +1.9 to -17.0 ps and was refused. The
-  guard's rule, and the repair that loses setup on that netlist, are to
-  be fixed before either top can be signed off.
+- The tile's final database does not repeat byte for byte between
+  clones: three clean clones of commit 3e7101e built the same netlists and
+  the same tile hand-off files but this one, which differs in the stored
+  order of the access points of one cell's pins (`runs/release-1.0.2.rst`).
+  The DEF, GDS, parasitics, netlists and views are equal. The cause is
+  not found. The top of release 1.0.2 (run top-19) was built in one clone
+  only.
 - Repeatability on a machine with another CPU was not tried. The machine
   that built release 1.0 routed the tile apart from this machine, for a
   reason not found.
-- Two tool items. The router's DRT-1231 on pins entered at a worker edge
-  stops an incremental route, so both ECOs take such wires off before
-  routing and keep a retry; tried again on run top-14's routed database
-  with no edit, the route completed without it, and the databases where
-  it was seen are gone. The incremental global route stops with
-  GRT-0183 on `core_clk` while it keeps the tree's double-spacing rule
-  (tried again on 2026-12-22: the same stop). Release 1.0.1 routed
-  `core_clk` at default width and spacing. Since commit e67aeeb the trunk
-  balance uses no incremental route and `core_clk` keeps the rule, but
-  its judgement on the clock nets routed alone read the routed trunk
-  offset 30.6 ps early at SS (run top-clock-root).
-- The top's route stage needs the ECO: after detailed routing run top-16
-  read +10.4 ps of setup at SS but -1.1 ps of hold at FF. The ECO's clock
-  edits (13 port leaf steps and 4 leaves fed anew) move the port
-  registers' clock after its repair has judged them, so a second ECO pass
-  on the extracted layout repairs what the first leaves (46 hold buffers
-  in run top-16, hold +10.2 ps at FF after it).
-- The tile's views give each output its own net's capacitance (0.07 to
-  0.14 fF, about 0.3 ps), which the top's layout was built with; the top's
-  views have bare outputs.
+- Tool item `balance_clock_root`: the incremental global route stopped
+  with GRT-0183 on `core_clk` while it kept the tree's double-spacing
+  rule. Since commit e67aeeb the trunk balance uses no incremental route,
+  and `core_clk` keeps `CTS_NDR_0` in the final top (107.5 um, every gap
+  at or above the rule). Tried again on run top-19's clock-stage database,
+  the incremental balance routed without a stop; the database where the
+  stop was seen is gone.
+- The router's stop on a pin without an access point (DRT-1231), seen on
+  runs top-08 and top-10, was not reproduced: an incremental route of run
+  top-19's final database with no edit ran through in 2,250 s with no
+  violation. Both ECOs still take such wires off before routing and keep
+  a retry, as a precaution whose cause was not found.
+- The tile closes with +0.9 ps of setup at SS (run tile-12), because its
+  ECO's timing repair makes one threshold swap a round and stops with 5 to
+  8 endpoints short of its margin; the cause was not found.
+- The top's route stage repairs hold at global route with 30 ps of margin,
+  and in run top-19 two of its hold buffers sat on the worst setup path
+  after routing (-9.3 ps at SS); the ECO did not close it and a threshold
+  swap did (+14.5 ps).
+- The tile's views give each output its own net's capacitance (0.04 to
+  0.19 fF in run tile-12, well under 1 ps), which the top's layout was
+  built with; the top's views have bare outputs.
 - The tile's pipeline-gate mutant survives the sign-off's mutant check,
   which cannot see inside the design; the project's clock-gate check
   catches it.
@@ -144,9 +139,9 @@ seen to fail on a bad input by `make checks-selftest`), and then `make
 handoff-compare`, which compares every hand-off file and every committed
 copy with the committed manifests. It runs no synthesis, placement or
 routing, so it gives the recorded figures from any checkout.
-`SIGNOFF_ARGS=--release` applies the release bars. It took 60 minutes
-for the layouts of release 1.0.1 in a clean clone, on a machine loaded
-with other flows (`runs/release-1.0.2.rst`).
+`SIGNOFF_ARGS=--release` applies the release bars. It took 35 minutes
+for the layouts of release 1.0.2 in a clean clone, on a machine loaded
+with other runs (`runs/release-1.0.2.rst`).
 
     make rebuild
 
