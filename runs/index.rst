@@ -307,6 +307,51 @@ them has run.
      - 55,351 with the tiles and SRAMs (route summary)
      - 14,508 own, routed
 
+   * - tile-12
+     - d758b69 to 3e7101e (flow), bdc17a0 (ECO); release 1.0.2 build
+     - tile, path-independent netlist, ECO in rounds
+     - ECO, GDS, views, whole sign-off with record (PASS), make checks pass
+     - +0.9 (sign-off)
+     - 0
+     - +10.2 (FF, sign-off)
+     - 0
+     - 0
+     - 3,605
+     - 25,965 without taps and fill
+   * - top-17
+     - 68fe960, clean clone; given netlist of 8,277 cells; tile-12 views
+     - top, other netlist, second setup repair at global route
+     - ECO, swap, GDS, views, whole sign-off (FAIL on rebuilt and record only)
+     - +31.0 (sign-off)
+     - 0
+     - +14.1 (FF, sign-off)
+     - 0
+     - 0
+     -
+     - 13,876 own, final
+   * - top-18
+     - 3e7101e, three clean clones; tile-12 views
+     - top, path-independent netlist, core_clk on its rule
+     - detailed route, extracted; first ECO pass refused by its guard
+     - +14.2
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     -
+     -
+   * - top-19
+     - 68fe960 (flow), views and sign-off at bdc17a0; tile-12 views
+     - top, guard rule, plain synchronizer stages
+     - ECO, swap, GDS, views, whole sign-off with record (PASS), make checks pass
+     - +14.5 (sign-off)
+     - 0
+     - +12.6 (shift, SS, sign-off)
+     - 0
+     - 0
+     - 1,770 own cells (sign-off)
+     - 14,527 own, final
+
 Records: tile-01-first-placement, tile-02-template-length,
 tile-03-l40-placement, top-01-first-placement, tile-04-route-trial,
 tile-05-outline-and-enable, tile-06-routed, tile-07-eco, tile-08-clean-rebuild, top-02-congestion,
@@ -315,5 +360,6 @@ top-07-clock-tree-final-outline, top-08-route-final-views, top-09-grid-slew-port
 top-10-clock-trim, tile-09-budgets-reset-gates, top-11-port-leaves,
 top-12-west-branch, top-13-slvt-branch, release-1.0, rebuild-repeatability,
 release-1.0.1, tile-11-outline-scan-input, top-15-clone-paths-hold,
-synth-split-order, top-clock-root. Whole sign-off figures are in
+synth-split-order, top-clock-root, tile-12-eco-rounds, top-17-other-netlist,
+top-19-guard-scan-plain, release-1.0.2. Whole sign-off figures are in
 signoff.csv.
