@@ -945,8 +945,11 @@ README lists the rest. Those that touch integration follow.
        change of ``scan_en``, are not timed.
      - Test patterns must treat captures across the bridge as unknown.
      - top-13
-   * - The router stops an incremental routing on a pin that a wire enters
-       exactly at a worker edge (DRT-1231), a fault of the tool. Both ECOs
-       take such wires off before routing and keep a retry.
+   * - The router stopped an incremental routing on a pin that a wire
+       entered exactly at a worker edge (DRT-1231). It was not seen again
+       on the databases of runs top-14 to top-19 (on run top-19's final
+       database an incremental route with no edit ran through with no
+       violation). Both ECOs still take such wires off before routing and
+       keep a retry.
      - A rebuild may log the error before it completes.
-     - top-10, tile-09, top-12
+     - top-10, tile-09, top-12, top-19
