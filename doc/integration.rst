@@ -947,7 +947,7 @@ README lists the rest. Those that touch integration follow.
      - top-13
    * - The router stopped an incremental routing on a pin that a wire
        entered exactly at a worker edge (DRT-1231). It was not seen again
-       on the databases of runs top-14 to top-19 (on run top-19's final
+       on the databases of runs top-14, top-16, top-18 and top-19 (on run top-19's final
        database an incremental route with no edit ran through with no
        violation). Both ECOs still take such wires off before routing and
        keep a retry.
