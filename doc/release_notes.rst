@@ -288,7 +288,7 @@ What is open
 
 - The tile's final database differs between clones in the stored order
   of one cell's pin access points, while every other hand-off file
-  repeats. The top of this release was built in one clone.
+  repeats. A second build of the top from its synthesis in another clone gave the same databases, netlists and views byte for byte up to the views; its GDS and hand-off collection were not reached.
 - Repeatability on a machine with another CPU was not tried.
 - The tool item ``balance_clock_root`` in ``signoff/pending`` (GRT-0183
   on a ruled ``core_clk`` in an incremental global route, not seen again

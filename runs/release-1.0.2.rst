@@ -161,3 +161,20 @@ after the ECO's extraction moved to a session of its own. Its DEF, GDS,
 netlists and views are those of the database that the tile's own
 ``--record`` run judged, and the release run's tile sign-off gave the
 same figures (``record`` passed).
+
+A second build of the top
+-------------------------
+
+A clean clone of commit 6220601 at
+``/var/cache/hailar/top-repeat-clone-at-45-characters-path`` (56
+characters, build folder linked to ``/var/cache/hailar/b2``) took run
+tile-12's build folder, copied in with its stamps, and ran ``make
+handoff`` from 01:36 UTC on 2026-12-23 at the pinned thread counts. The
+top's flow for this commit is that of run top-19 (commit 68fe960). Every
+database and file compared with run top-19's build was the same bytes:
+the synthesis netlist, the floorplan, power grid, placed, scan, clock,
+balanced, routed, both ECO and both swap databases, the final database,
+DEF and netlist, the routed SPEF (its date aside), the three Liberty views
+and the abstract. The run was stopped at 03:00 UTC, before the GDS and
+the hand-off collection, for lack of time, so ``make handoff-compare`` was
+not run on it.

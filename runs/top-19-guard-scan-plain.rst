@@ -182,7 +182,8 @@ names, as a precaution whose cause was not reproduced.
 What was not done
 -----------------
 
-The top was built in one clone only, so its repeatability from the RTL
-rests on run top-18's three clones, which gave the same netlist and the
-same route stage. Why the route stage's hold repair put two hold buffers
+A second build in another clone gave every database, the netlist and
+the views byte for byte, and was stopped before its GDS and hand-off
+collection (*Release 1.0.2: the hand-off in the repository and rebuilds
+from any path*, A second build of the top). Why the route stage's hold repair put two hold buffers
 on a path with 10 ps of setup to spare at global route was not examined.

@@ -79,8 +79,10 @@ attempts made, or explained in the run records.
   the same tile hand-off files but this one, which differs in the stored
   order of the access points of one cell's pins (`runs/release-1.0.2.rst`).
   The DEF, GDS, parasitics, netlists and views are equal. The cause is
-  not found. The top of release 1.0.2 (run top-19) was built in one clone
-  only.
+  not found. A second build of run top-19 in another clone (56
+  characters, build folder linked) gave every top database, the netlist
+  and the views byte for byte; it was stopped before its GDS and hand-off
+  collection.
 - Repeatability on a machine with another CPU was not tried. The machine
   that built release 1.0 routed the tile apart from this machine, for a
   reason not found.
