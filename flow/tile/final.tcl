@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/final_db.tcl
 
 read_libraries
 read_db $::env(OUT_DIR)/eco.odb
@@ -59,4 +60,4 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $::env(OUT_DIR)/final.v
 
 write_def $::env(OUT_DIR)/final.def
-write_db $::env(OUT_DIR)/final.odb
+write_final_db $::env(OUT_DIR)/final.odb

@@ -152,7 +152,7 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_EXE ?= python3
 
 $(TILE)/final.hash: $(TILE)/eco.odb FORCE
-	$(call stamp,$(TILE)/eco.odb flow/common.tcl flow/tile/final.tcl,$(FILL_CELLS))
+	$(call stamp,$(TILE)/eco.odb flow/common.tcl flow/final_db.tcl flow/tile/final.tcl,$(FILL_CELLS))
 
 ifneq ($(LAYOUT),committed)
 $(TILE)/final.odb: $(TILE)/final.hash

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/final_db.tcl
 
 read_libraries
 read_db $::env(OUT_DIR)/swapped.odb
@@ -27,4 +28,4 @@ puts $report $summary
 close $report
 
 write_def $::env(OUT_DIR)/final.def
-write_db $::env(OUT_DIR)/final.odb
+write_final_db $::env(OUT_DIR)/final.odb

@@ -272,7 +272,7 @@ $(TOP)/swapped.odb: $(TOP)/swap_shift.hash | $(SLOW_LIBS) $(FAST_LIBS)
 top-final: $(TOP)/final.gds
 
 $(TOP)/final.hash: $(TOP)/swapped.odb FORCE
-	$(call stamp,$(TOP)/swapped.odb flow/common.tcl flow/top/final.tcl,$(FILL_CELLS))
+	$(call stamp,$(TOP)/swapped.odb flow/common.tcl flow/final_db.tcl flow/top/final.tcl,$(FILL_CELLS))
 
 ifneq ($(LAYOUT),committed)
 $(TOP)/final.odb $(TOP)/final.def &: $(TOP)/final.hash
