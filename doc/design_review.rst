@@ -6,7 +6,7 @@ work began, by working concrete cases through it. The table keeps each fault
 that was shown with a failing case, its severity, the fix that the
 specification now carries, and the test or run that covers it. Rows 1 to 9 come
 from the first review of the plan and rows 10 to 13 from a second one. Rows 14
-to 33 are causes found in the implementation runs and releases that a
+to 37 are causes found in the implementation runs and releases that a
 review should have caught. Bench
 runs are named by their plusargs (``test=NAME``) in the top-level testbench.
 
@@ -393,6 +393,18 @@ runs are named by their plusargs (``test=NAME``) in the top-level testbench.
      - Each round's extraction runs in a session of its own.
      - Run tile-12's ECO run again: the same layout and views, and a
        60.3 MB database (11.6 MB compressed).
+   * - 37
+     - The final databases carried the detailed router's pin-access data,
+       whose order OpenROAD 26Q2 takes from heap addresses where an
+       incremental route makes new access classes: three clones of one
+       commit wrote three different routed tile databases with one DEF,
+       and one of three earlier clones a different final database.
+     - minor
+     - The final stages write the database without access points and with
+       every instance's access class reset (``write_final_db``).
+     - The three clones' routed databases, cleared, are the same bytes;
+       runs tile-13 and top-20 (*Final databases without the router's
+       pin-access data*).
 
 The budgets that were recomputed and found sound are the widths of the
 interpolator sums, combined samples, scores (40,960 at L = 40 fits 17 bits) and

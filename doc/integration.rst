@@ -10,8 +10,11 @@ interface*. This document gives what is needed to place, connect, time and
 test the block.
 
 Figures come from the runs named beside them, on the RTL of commit 3735969.
-Release 1.0.2 (*Hailar-SMD release notes*) carries runs tile-12 and top-19,
-the top built on the tile views of run tile-12. The tile keeps the outline
+Release 1.0.3 (*Hailar-SMD release notes*) carries runs tile-13 and top-20,
+the layouts of runs tile-12 and top-19 with the final databases written
+without the router's pin-access data; their sign-offs gave the same
+figures. The top was built on the tile views of run tile-12, which are
+those of run tile-13 byte for byte. The tile keeps the outline
 of release 1.0.1 (67.338 x 94.230 um), and the die, the pins, the tile
 array, the SRAMs, the bump landings and the budgets did not change. A
 figure named by an earlier run could not be read from the builds of runs
@@ -722,7 +725,10 @@ writes no name or date, and the rest is plain text.
        SRAM cell
    * - Layout database
      - ``LEVEL.odb.gz``, the final OpenROAD database, which ``read_db``
-       reads back as it was written
+       reads back as it was written. It holds no pin access points of the
+       detailed router, whose order followed heap addresses (*Final
+       databases without the router's pin-access data*): a
+       ``detailed_route`` on it computes them first
    * - Abstract
      - ``LEVEL.lef``
    * - Timing
@@ -916,16 +922,16 @@ README lists the rest. Those that touch integration follow.
    * - Item
      - Effect on integration
      - Run
-   * - The final layout databases are not byte-repeatable: two of three
-       clean rebuilds of the tile gave a database that differs from the
-       third's in the stored order of one cell's pin access points, while
-       the DEF, GDS, parasitics, netlists and views were equal. A machine
-       of another CPU was not tried, and the machine that built release
-       1.0 routed the tile differently from this one. Run top-19 was
-       built in one clone only.
+   * - Rebuilds from the RTL: three clean clones of commit 78d4816 gave
+       the tile's hand-off files of release 1.0.3 byte for byte, its
+       database included, once the router's pin-access data was left out
+       of the final databases. The clones' top flows were equal up to global route and had not reached
+       their hand-off files when this was written. A machine of another CPU
+       was not tried, and the machine that built release 1.0 routed the
+       tile differently from this one.
      - Take the committed files in ``views/``; ``make signoff`` judges
        them as they are.
-     - release-1.0.2
+     - release-1.0.3
    * - The tile's views give each output its own net's capacitance
        (0.04 to 0.19 fF), which their tables already hold.
      - Setup and hold through ``res_data`` lie within 0.6 ps of a flat

@@ -1,6 +1,111 @@
 Hailar-SMD release notes
 ========================
 
+Release 1.0.3
+-------------
+
+Release 1.0.3 is commit 7998757, with the hand-off files of runs tile-13
+and top-20 committed in ``views/``. Those runs are the layouts of release
+1.0.2 (runs tile-12 and top-19): placement, wiring, GDS, netlists,
+parasitics, views, constraints and chain lists are the same bytes, and
+only the two final databases changed. The RTL is that of commit 3735969,
+and no target of the specification moved.
+
+Changes since release 1.0.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The final stages write each level's database without the detailed
+  router's pin access points, and with every instance's access class
+  reset (``flow/final_db.tcl``). OpenROAD 26Q2's incremental pin access
+  stores the access points of the classes that an edit makes in the
+  order of the classes' heap addresses, so that rebuilds of one commit wrote databases that
+  differ in that data alone: three clones' routed tile databases were
+  three different files with one DEF, and became the same bytes once
+  cleared. The databases are 57.9 MB (tile) and 161.7 MB (top), 11.1 and
+  26.7 MB compressed. A ``detailed_route`` on them computes the access
+  points first.
+- The tool item ``balance_clock_root`` was tried again on the clock-stage
+  database of run top-17: one round, routed without a stop.
+
+This is recorded in *Final databases without the router's pin-access
+data (runs tile-13 and top-20)* and *Release 1.0.3: final databases
+without router data, and three rebuilds from the RTL*.
+
+Runs, figures and files
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-offs of runs tile-13 and top-20 with ``--record`` passed
+(SIGNOFF PASS smd_tile, 28 passed; SIGNOFF PASS hailar_smd, 30 passed)
+and gave the figures of release 1.0.2 to the last digit, and every group
+of ``make checks`` passed on their build. The files and sums are those
+of release 1.0.2 below, except the two databases, quoted from the
+committed manifests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - sha256
+     - Committed as
+     - Committed sha256
+   * - ``smd_tile.odb`` (run tile-13)
+     - 57,918,053
+     - ``bfa8d3d5175d98c271f31e0a414ad3e38f267d568ad46e3ca2c5d94e96cf3834``
+     - ``smd_tile.odb.gz``
+     - ``709c839836a9f7b02ce71f15fc83e86951cd4d7323bd1860bd67892afdfd8aab``
+   * - ``hailar_smd.odb`` (run top-20)
+     - 161,672,909
+     - ``18b53ef1601118bf5034a5841acab8446c4fd5207b7e6d1a8581fd2c5bba981d``
+     - ``hailar_smd.odb.gz``
+     - ``f11fa6af6856d4115d81e902fbc3b11f146cf322849b477a937d8a9797660833``
+
+The manifests name runs tile-13 and top-20 and commit 78d4816 for every
+file.
+
+Verdicts
+~~~~~~~~
+
+From the run record *Release 1.0.3: final databases without router
+data, and three rebuilds from the RTL*: a fresh clone of commit 7998757 at
+a path of 31 characters with an empty build folder ran ``make signoff
+SIGNOFF_ARGS=--release`` in 92 minutes, beside three flow-from-RTL
+clones, and printed::
+
+    SIGNOFF PASS smd_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS hailar_smd: 30 passed; not applicable: lock, frozen, antenna, faults
+    smd_tile: pass, 14 files and their committed copies match views/smd_tile/manifest.tsv
+    hailar_smd: pass, 13 files and their committed copies match views/hailar_smd/manifest.tsv
+
+``rebuilt`` and ``record`` passed at both levels, and every group of
+``make checks`` passed. Three clean clones of commit 78d4816 built
+the tile from the RTL with every hand-off file equal to this release's,
+and the top alike up to its global route; the top's hand-off files from
+the RTL were not reached when these notes were written.
+
+What is open
+~~~~~~~~~~~~
+
+- The top's flow from the RTL has not been shown to give this release's
+  top hand-off files in three clones. A second build of run top-19 in
+  one clone gave its databases, netlist and views byte for byte, short of
+  its GDS (*Release 1.0.2: the hand-off in the repository and rebuilds
+  from any path*).
+- Repeatability on a machine with another CPU was not tried.
+- The tool item ``balance_clock_root`` in ``signoff/pending`` (GRT-0183
+  on a ruled ``core_clk`` in an incremental global route, not seen again
+  on the clock-stage databases of runs top-19 and top-17).
+- The tile's setup margin is +0.9 ps, since its ECO's repair stops with a
+  few endpoints short of its margin.
+- The final databases hold one freed table slot for each access point
+  that the router made; a rebuild whose router made another number of
+  points would write another database.
+- The tile's pipeline-gate mutant survives the sign-off's mutant check;
+  the project's clock-gate check catches it.
+- The SRAM has no layout and a typical view only; capture across the two
+  clock domains with one tester clock, and the change of ``scan_en``, are
+  not timed.
+
 Release 1.0.2
 -------------
 

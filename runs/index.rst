@@ -351,6 +351,28 @@ them has run.
      - 0
      - 1,770 own cells (sign-off)
      - 14,527 own, final
+   * - tile-13
+     - 78d4816 (final stage) on run tile-12's ECO database
+     - tile, final database without the router's pin-access data
+     - final, GDS, views, whole sign-off with record (PASS), make checks pass
+     - +0.9 (sign-off)
+     - 0
+     - +10.2 (FF, sign-off)
+     - 0
+     - 0
+     - 3,605
+     - 25,965 without taps and fill
+   * - top-20
+     - 78d4816 (final stage) on run top-19's swapped database; tile-13 views
+     - top, final database without the router's pin-access data
+     - final, GDS, views, whole sign-off with record (PASS), make checks pass
+     - +14.5 (sign-off)
+     - 0
+     - +12.6 (shift, SS, sign-off)
+     - 0
+     - 0
+     - 1,770 own cells (sign-off)
+     - 14,527 own, final
 
 Records: tile-01-first-placement, tile-02-template-length,
 tile-03-l40-placement, top-01-first-placement, tile-04-route-trial,
@@ -361,5 +383,6 @@ top-10-clock-trim, tile-09-budgets-reset-gates, top-11-port-leaves,
 top-12-west-branch, top-13-slvt-branch, release-1.0, rebuild-repeatability,
 release-1.0.1, tile-11-outline-scan-input, top-15-clone-paths-hold,
 synth-split-order, top-clock-root, tile-12-eco-rounds, top-17-other-netlist,
-top-19-guard-scan-plain, release-1.0.2. Whole sign-off figures are in
+top-19-guard-scan-plain, release-1.0.2, tile-13-top-20-pin-access,
+release-1.0.3. Whole sign-off figures are in
 signoff.csv.

@@ -20,53 +20,60 @@ interface and integration notes are in `doc/`.
 Status
 ------
 
-Release 1.0.2 is commit 1a48758, with the hand-off files of runs tile-12
-and top-19 in `views/` (GDS, final database, netlists and parasitics
-compressed, 79 MB; release notes in `doc/release_notes.rst`, run record
-`runs/release-1.0.2.rst`). From a fresh clone of commit 1a48758 at a path
-of 35 characters, not used before, with an empty build folder, `make
-signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS at both levels with
-`rebuilt` and `record`, every group of `make checks` passed, and the
-hand-off comparison matched every file, in 35 minutes. The RTL is frozen at commit
-3735969. Release 1.0.1 (commit 8cc638f, runs tile-11 and top-16) is
-replaced.
+Release 1.0.3 is commit 7998757, with the hand-off files of runs tile-13
+and top-20 in `views/` (GDS, final database, netlists and parasitics
+compressed, 81.7 MB in all; release notes in `doc/release_notes.rst`,
+run record `runs/release-1.0.3.rst`). Those runs are the layouts of release 1.0.2
+(commit 1a48758, runs tile-12 and top-19) with the final databases
+written without the detailed router's pin-access data, whose order
+followed heap addresses (`runs/tile-13-top-20-pin-access.rst`); every
+other hand-off file is the same bytes. From a fresh clone of commit
+7998757 at a path of 31 characters, not used before, with an empty build
+folder, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS at both levels with `rebuilt`
+and `record`, every group of `make checks` passed, and the hand-off
+comparison matched every file, in 92 minutes. Release 1.0.2 is
+replaced. The RTL is frozen at commit 3735969.
 
-Both levels of 1.0.2 were built from the RTL in one build folder, the
-tile with the flow of commit 3e7101e and its ECO at commit bdc17a0, the
-top with the flow of commit 68fe960, and each passed a whole
-sign-off with `--record` there: SIGNOFF PASS smd_tile (28 passed) and
-SIGNOFF PASS hailar_smd (30 passed), with every group of `make checks`
-passing on the same build. The other top netlist (run top-17) was taken
-through the same flow to a sign-off that failed only `rebuilt` and
-`record`, as a proof of the flow (`runs/top-17-other-netlist.rst`).
+Both runs passed a whole sign-off with `--record` on their build: SIGNOFF
+PASS smd_tile (28 passed) and SIGNOFF PASS hailar_smd (30 passed), with
+every group of `make checks` passing. Three clean clones of commit
+78d4816 built the tile from the RTL with every hand-off file equal to
+release 1.0.3's, the database included, and the top alike up to its
+global route (`runs/release-1.0.3.rst`). The other top netlist (run
+top-17) was taken through the flow of release 1.0.2 to a sign-off
+that failed only `rebuilt` and `record`, as a proof of the flow
+(`runs/top-17-other-netlist.rst`).
 
-Figures name their run. Tile figures are from the sign-off of run tile-12,
-top figures from the sign-off of run top-19 (`runs/signoff.csv`) and `make
+Figures name their run. Tile figures are from the sign-off of run tile-13,
+top figures from the sign-off of run top-20 (`runs/signoff.csv`) and `make
 checks` on its build, function figures from those sign-offs on the frozen
-RTL. Timing is at SS (0.63 V, 100 C) for setup and at SS and FF for hold,
-with 5% derates and 25 ps (setup) and 8 ps (hold) of uncertainty.
+RTL. Runs tile-13 and top-20 are the layouts of runs tile-12 and top-19
+with the final databases written without the router's pin-access data;
+their sign-offs and checks gave those runs' figures to the last digit.
+Timing is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with
+5% derates and 25 ps (setup) and 8 ps (hold) of uncertainty.
 
 | Target | Required | Measured | State |
 |---|---|---|---|
-| Core clock | 1.1 GHz (0.909 ns) | tile +0.9 ps (tile-12); top +14.5 ps (top-19); flat +4.2 ps (top-19) | met |
-| Hold | no violation at SS and FF | tile +10.2 ps at FF (tile-12); top +12.6 ps in shift at SS, +13.4 ps at FF (top-19); flat +10.2 ps at FF (top-19) | met |
+| Core clock | 1.1 GHz (0.909 ns) | tile +0.9 ps (tile-13); top +14.5 ps (top-20); flat +4.2 ps (top-20) | met |
+| Hold | no violation at SS and FF | tile +10.2 ps at FF (tile-13); top +12.6 ps in shift at SS, +13.4 ps at FF (top-20); flat +10.2 ps at FF (top-20) | met |
 | Sync latency | within 19 cycles | 17 cycles | met in simulation |
 | Throughput | 8 samples a cycle | 8.0 | met in simulation |
-| Bit-exact outputs | equal to the reference model | every bench run on RTL and netlists (tile-12 and top-19 sign-offs) | met |
-| Mutants | 85% of 30, 70% of 20 in control | tile 100% and 90% (tile-12 sign-off), top 96.7% and 90% (top-19 sign-off) | met |
-| Clock gating | gates closed when idle | 16 gates checked in every bench run by `make gating` (top-19 build); on the workload 78.6% of the tile's and 83.2% of the top's gate cycles are gated | met in simulation |
-| Coverage | 90% of lines and branches | tile 100% and 100% (tile-12 sign-off), top 99.8% and 98.5% (top-19 sign-off) | met |
-| Engine size | about 225,000 cells | 8 x 25,965 (tile-12) + 14,527 at the top (top-19), without taps and fill = 222,247 | met |
-| Outline | tile at most 6,350 um2, engine box at most 104,000 um2 | tile 6,345 um2 (tile-12), engine 102,751 um2 (top-19) | met |
-| Tile utilization | 58% | 58.4% final (tile-12); `make checks` allows 2 points | met |
-| SLVT share | at most 32% of cells | tile 10.5% (tile-12), top 9.0% (top-19) | met |
-| Scan | four chains a tile and four in the top | traced and shifted on the final netlists, no synchronizer flop in a chain (top-19 build, `make checks`) | met |
-| Core skew | within 100 ps | flat 54.6 ps at SS, 45.6 ps at FF (top-19) | met |
-| Static IR drop | 0.5% tile, 2.5% top | tile 0.28% (tile-12); top 2.11% (top-19) | met |
-| Port skew | within 45.45 ps of the mean | tile 17.1 ps (tile-12); top 24.4 ps (top-19; by edge and corner in `port_spread_*.txt`: 24.4 ps at SS, 17.5 at TT, 19.8 at FF) | met |
-| Clock slew | at most 60 ps at TT | tile 28.8 ps (tile-12); top 24.2 ps (top-19) | met |
-| Power on the workload | reported | tile 11.29 mW (tile-12); engine 114.96 mW at TT (top-19) | reported |
-| Views against OpenSTA | within 2 ps or pessimistic | top ports 0.5 ps optimistic to 3.8 ps pessimistic at SS, TT and FF; tile pins 0.4 ps optimistic to 3.7 ps pessimistic at SS and FF (top-19 build, `make view-compare`) | met |
+| Bit-exact outputs | equal to the reference model | every bench run on RTL and netlists (tile-13 and top-20 sign-offs) | met |
+| Mutants | 85% of 30, 70% of 20 in control | tile 100% and 90% (tile-13 sign-off), top 96.7% and 90% (top-20 sign-off) | met |
+| Clock gating | gates closed when idle | 16 gates checked in every bench run by `make gating` (top-20 build); on the workload 78.6% of the tile's and 83.2% of the top's gate cycles are gated | met in simulation |
+| Coverage | 90% of lines and branches | tile 100% and 100% (tile-13 sign-off), top 99.8% and 98.5% (top-20 sign-off) | met |
+| Engine size | about 225,000 cells | 8 x 25,965 (tile-13) + 14,527 at the top (top-20), without taps and fill = 222,247 | met |
+| Outline | tile at most 6,350 um2, engine box at most 104,000 um2 | tile 6,345 um2 (tile-13), engine 102,751 um2 (top-20) | met |
+| Tile utilization | 58% | 58.4% final (tile-13); `make checks` allows 2 points | met |
+| SLVT share | at most 32% of cells | tile 10.5% (tile-13), top 9.0% (top-20) | met |
+| Scan | four chains a tile and four in the top | traced and shifted on the final netlists, no synchronizer flop in a chain (top-20 build, `make checks`) | met |
+| Core skew | within 100 ps | flat 54.6 ps at SS, 45.6 ps at FF (top-20) | met |
+| Static IR drop | 0.5% tile, 2.5% top | tile 0.28% (tile-13); top 2.11% (top-20) | met |
+| Port skew | within 45.45 ps of the mean | tile 17.1 ps (tile-13); top 24.4 ps (top-20; by edge and corner in `port_spread_*.txt`: 24.4 ps at SS, 17.5 at TT, 19.8 at FF) | met |
+| Clock slew | at most 60 ps at TT | tile 28.8 ps (tile-13); top 24.2 ps (top-20) | met |
+| Power on the workload | reported | tile 11.29 mW (tile-13); engine 114.96 mW at TT (top-20) | reported |
+| Views against OpenSTA | within 2 ps or pessimistic | top ports 0.5 ps optimistic to 3.8 ps pessimistic at SS, TT and FF; tile pins 0.4 ps optimistic to 3.7 ps pessimistic at SS and FF (top-20 build, `make view-compare`) | met |
 
 What is open
 ------------
@@ -74,15 +81,15 @@ What is open
 Each item is listed in `signoff/pending` with its figure, cause and the
 attempts made, or explained in the run records.
 
-- The tile's final database does not repeat byte for byte between
-  clones: three clean clones of commit 3e7101e built the same netlists and
-  the same tile hand-off files but this one, which differs in the stored
-  order of the access points of one cell's pins (`runs/release-1.0.2.rst`).
-  The DEF, GDS, parasitics, netlists and views are equal. The cause is
-  not found. A second build of run top-19 in another clone (56
-  characters, build folder linked) gave every top database, the netlist
-  and the views byte for byte; it was stopped before its GDS and hand-off
-  collection.
+- Repeatability of the top from the RTL: three clean clones of commit
+  78d4816 (paths of 24, 38 and 54 characters; build folder inside, and
+  linked to folders of 22 and 50) gave the same synthesis netlists at
+  both levels, the same tile hand-off files, which match the manifest of
+  release 1.0.3, and the same top clock-stage database
+  (`runs/release-1.0.3.rst`).
+  The top's flow in those clones had not reached its hand-off files when
+  this status was written, so the top's hand-off comparison after a flow
+  from the RTL is not shown for this release.
 - Repeatability on a machine with another CPU was not tried. The machine
   that built release 1.0 routed the tile apart from this machine, for a
   reason not found.
@@ -91,14 +98,14 @@ attempts made, or explained in the run records.
   rule. Since commit e67aeeb the trunk balance uses no incremental route,
   and `core_clk` keeps `CTS_NDR_0` in the final top (107.5 um, every gap
   at or above the rule). Tried again on run top-19's clock-stage database,
-  the incremental balance routed without a stop; the database where the
-  stop was seen is gone.
+  the incremental balance routed without a stop, and so it did on run
+  top-17's; the database where the stop was seen is gone.
 - The router's stop on a pin without an access point (DRT-1231), seen on
   runs top-08 and top-10, was not reproduced: an incremental route of run
   top-19's final database with no edit ran through in 2,250 s with no
   violation. Both ECOs still take such wires off before routing and keep
   a retry, as a precaution whose cause was not found.
-- The tile closes with +0.9 ps of setup at SS (run tile-12), because its
+- The tile closes with +0.9 ps of setup at SS (run tile-13), because its
   ECO's timing repair makes one threshold swap a round and stops with 5 to
   8 endpoints short of its margin; the cause was not found.
 - The top's route stage repairs hold at global route with 30 ps of margin,
@@ -141,9 +148,10 @@ seen to fail on a bad input by `make checks-selftest`), and then `make
 handoff-compare`, which compares every hand-off file and every committed
 copy with the committed manifests. It runs no synthesis, placement or
 routing, so it gives the recorded figures from any checkout.
-`SIGNOFF_ARGS=--release` applies the release bars. It took 35 minutes
-for the layouts of release 1.0.2 in a clean clone, on a machine loaded
-with other runs (`runs/release-1.0.2.rst`).
+`SIGNOFF_ARGS=--release` applies the release bars. It took 92 minutes
+for the layouts of release 1.0.3 in a clean clone, on a machine loaded
+with three flows from the RTL (`runs/release-1.0.3.rst`), and 35 minutes
+for those of release 1.0.2 under a lighter load.
 
     make rebuild
 
