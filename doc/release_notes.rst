@@ -80,14 +80,17 @@ clones, and printed::
 ``rebuilt`` and ``record`` passed at both levels, and every group of
 ``make checks`` passed. Three clean clones of commit 78d4816 built
 the tile from the RTL with every hand-off file equal to this release's,
-and the top alike up to its global route; the top's hand-off files from
-the RTL were not reached when these notes were written.
+and the top's routed database of run top-19 in all three; the top's
+hand-off files from the RTL were not reached when these notes were
+written.
 
 What is open
 ~~~~~~~~~~~~
 
 - The top's flow from the RTL has not been shown to give this release's
-  top hand-off files in three clones. A second build of run top-19 in
+  top hand-off files in three clones: they were equal up to the routed
+  database, and the ECO passes had not ended when these notes were
+  written. A second build of run top-19 in
   one clone gave its databases, netlist and views byte for byte, short of
   its GDS (*Release 1.0.2: the hand-off in the repository and rebuilds
   from any path*).

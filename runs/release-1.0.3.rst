@@ -74,9 +74,18 @@ only in their ``*DATE`` line. The three route stages then read the same
 figures at global route (``global route repaired: setup slow 11.5 ps,
 hold slow 53.2 ps, setup fast 265.3 ps``).
 
-The clones' top flows were in detailed routing at 07:55 UTC, when this
-record was written, and were left running in their folders. The top's
-hand-off comparison in the clones is therefore not shown here.
+The three route stages ended at 08:06 UTC with the same routed database
+in all three clones and in run top-19's build (md5 ``3b7dc8e4...``), the
+same figures::
+
+    route: setup slow -9.3 ps (tns -17.0), hold slow 29.1 ps (tns 0.0), setup fast 249.5 ps (tns 0.0), hold fast 14.5 ps (tns 0.0), drc 0, cells 17526, ...
+
+and parasitics that differ only in their ``*DATE`` line. The clones' top
+flows were in the first ECO pass at 08:10 UTC, when this record was
+written, and were left running in their folders; the ECO passes,
+threshold swap, final stage, GDS and views followed in run top-19's
+build. The top's hand-off comparison in the clones is therefore not
+shown here.
 
 The release sign-off
 --------------------

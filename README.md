@@ -38,8 +38,8 @@ Both runs passed a whole sign-off with `--record` on their build: SIGNOFF
 PASS smd_tile (28 passed) and SIGNOFF PASS hailar_smd (30 passed), with
 every group of `make checks` passing. Three clean clones of commit
 78d4816 built the tile from the RTL with every hand-off file equal to
-release 1.0.3's, the database included, and the top alike up to its
-global route (`runs/release-1.0.3.rst`). The other top netlist (run
+release 1.0.3's, the database included, and the top's routed database
+alike, that of run top-19 (`runs/release-1.0.3.rst`). The other top netlist (run
 top-17) was taken through the flow of release 1.0.2 to a sign-off
 that failed only `rebuilt` and `record`, as a proof of the flow
 (`runs/top-17-other-netlist.rst`).
@@ -85,7 +85,7 @@ attempts made, or explained in the run records.
   78d4816 (paths of 24, 38 and 54 characters; build folder inside, and
   linked to folders of 22 and 50) gave the same synthesis netlists at
   both levels, the same tile hand-off files, which match the manifest of
-  release 1.0.3, and the same top clock-stage database
+  release 1.0.3, and the same top routed database, that of run top-19
   (`runs/release-1.0.3.rst`).
   The top's flow in those clones had not reached its hand-off files when
   this status was written, so the top's hand-off comparison after a flow
