@@ -13,21 +13,30 @@ include checks/checks.mk
 
 # tests
 # The sign-off's function checks at both levels, the early constraint checks
-# on each level's placed database, the floorplan and scan checks, and the
-# clock-gate checks of both benches. The first three parts are independent
-# and run side by side.
+# on each level's placed database, the floorplan and scan checks, the
+# clock-gate checks of both benches, and the top's bench at a second
+# template length. The first three parts are independent and run side by
+# side.
 SIGNOFF_JOBS := 8
-.PHONY: test test-tile test-top test-early
+.PHONY: test test-tile test-top test-early test-length
 test:
 	$(MAKE) -j3 --output-sync=target test-tile test-top test-early
 	$(MAKE) tile-check top-check TOP=$(TOP_EARLY) TILE_VIEW_DIR=$(TILE_EARLY)
 	$(MAKE) gating
+	$(MAKE) test-length
 
 test-tile:
 	signoff run signoff/smd_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/smd_tile.function
 
 test-top:
 	signoff run signoff/hailar_smd.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/hailar_smd.function
+
+# The sign-off's bench builds the design with its default parameters, so the
+# top at TEMPLATE_LEN = 32 runs here, on the cases made for that length.
+TEST_LENGTH := 32
+
+test-length: cell-models
+	THREADS=$(THREADS) tb/length/run.sh $(TEST_LENGTH) $(CHECKS_WORK) $(CELL_MODELS)
 
 # CI stops at placement, so the top's early flow is built in a folder of its
 # own from tile views of the placed tile, with estimated wires and ideal

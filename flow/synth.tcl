@@ -25,6 +25,12 @@ foreach setting $::env(PARAMETERS) {
 }
 hierarchy -check -top $design {*}$parameters
 
+# A hardened block was built with the level's parameters, which the level's
+# script checks against its view, so its instances name none.
+if {[info exists ::env(HARD_BLOCK)]} {
+    setparam -unset TEMPLATE_LEN t:$::env(HARD_BLOCK)
+}
+
 # wires split one at a time
 # Splitnets makes its new wires in the heap order of the old ones, and later
 # passes break ties by wire order and by the order in which names were made,

@@ -5,6 +5,7 @@ from dataclasses import dataclass, field
 from operator import mul
 
 TEMPLATE_LEN = 40
+TEMPLATE_LENGTHS = range(24, 41)
 PHASES = 8
 LANES = 4
 
@@ -88,7 +89,7 @@ class Config:
         assert 0 <= self.pre_start < (1 << 16)
         assert fits(self.thresh, 17)
         assert 32 <= self.delay <= 1000
-        assert len(self.template) == TEMPLATE_LEN
+        assert len(self.template) in TEMPLATE_LENGTHS
         writes = [
             (REG_CONFIG, self.combine | (self.window_k << 4)),
             (REG_PRE_START, self.pre_start),
@@ -100,8 +101,8 @@ class Config:
         return writes
 
     @classmethod
-    def from_register_writes(cls, writes):
-        config = cls()
+    def from_register_writes(cls, writes, length=TEMPLATE_LEN):
+        config = cls(template=(0,) * length)
         template = list(config.template)
         for address, data in writes:
             if address == REG_CONFIG:
@@ -113,10 +114,10 @@ class Config:
                 config.thresh = signed(data, 17)
             elif address == REG_DELAY:
                 config.delay = data & 0x3FF
-            elif REG_TEMPLATE <= address < REG_TEMPLATE + 4 * ((2 * TEMPLATE_LEN + 31) // 32):
+            elif REG_TEMPLATE <= address < REG_TEMPLATE + 4 * ((2 * length + 31) // 32):
                 base = 16 * ((address - REG_TEMPLATE) // 4)
                 for offset in range(16):
-                    if base + offset < TEMPLATE_LEN:
+                    if base + offset < length:
                         template[base + offset] = (data >> (2 * offset)) & 3
             else:
                 raise ValueError(f"write to unexpected address 0x{address:03X}")

@@ -205,12 +205,12 @@ module hailar_smd #(
     );
 
     // tiles, tile p serves phase p
-    // The tile is a hardened block and takes no parameter, so its own
-    // TEMPLATE_LEN must equal this one.
+    // Synthesis drops the parameter from the hardened tile's instances and
+    // stops unless the tile's view was built at this TEMPLATE_LEN.
     wire [3:0] res_sel;
     wire [159:0] tile_res;
 
-    smd_tile u_tile0 (
+    smd_tile #(.TEMPLATE_LEN(TEMPLATE_LEN)) u_tile0 (
         .core_clk(core_clk),
         .rst_n(tile_rst_n),
         .scan_en(scan_en),
@@ -230,7 +230,7 @@ module hailar_smd #(
         .res_data(tile_res[19:0])
     );
 
-    smd_tile u_tile1 (
+    smd_tile #(.TEMPLATE_LEN(TEMPLATE_LEN)) u_tile1 (
         .core_clk(core_clk),
         .rst_n(tile_rst_n),
         .scan_en(scan_en),
@@ -250,7 +250,7 @@ module hailar_smd #(
         .res_data(tile_res[39:20])
     );
 
-    smd_tile u_tile2 (
+    smd_tile #(.TEMPLATE_LEN(TEMPLATE_LEN)) u_tile2 (
         .core_clk(core_clk),
         .rst_n(tile_rst_n),
         .scan_en(scan_en),
@@ -270,7 +270,7 @@ module hailar_smd #(
         .res_data(tile_res[59:40])
     );
 
-    smd_tile u_tile3 (
+    smd_tile #(.TEMPLATE_LEN(TEMPLATE_LEN)) u_tile3 (
         .core_clk(core_clk),
         .rst_n(tile_rst_n),
         .scan_en(scan_en),
@@ -290,7 +290,7 @@ module hailar_smd #(
         .res_data(tile_res[79:60])
     );
 
-    smd_tile u_tile4 (
+    smd_tile #(.TEMPLATE_LEN(TEMPLATE_LEN)) u_tile4 (
         .core_clk(core_clk),
         .rst_n(tile_rst_n),
         .scan_en(scan_en),
@@ -310,7 +310,7 @@ module hailar_smd #(
         .res_data(tile_res[99:80])
     );
 
-    smd_tile u_tile5 (
+    smd_tile #(.TEMPLATE_LEN(TEMPLATE_LEN)) u_tile5 (
         .core_clk(core_clk),
         .rst_n(tile_rst_n),
         .scan_en(scan_en),
@@ -330,7 +330,7 @@ module hailar_smd #(
         .res_data(tile_res[119:100])
     );
 
-    smd_tile u_tile6 (
+    smd_tile #(.TEMPLATE_LEN(TEMPLATE_LEN)) u_tile6 (
         .core_clk(core_clk),
         .rst_n(tile_rst_n),
         .scan_en(scan_en),
@@ -350,7 +350,7 @@ module hailar_smd #(
         .res_data(tile_res[139:120])
     );
 
-    smd_tile u_tile7 (
+    smd_tile #(.TEMPLATE_LEN(TEMPLATE_LEN)) u_tile7 (
         .core_clk(core_clk),
         .rst_n(tile_rst_n),
         .scan_en(scan_en),

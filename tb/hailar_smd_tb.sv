@@ -2,7 +2,15 @@
 
 module hailar_smd_tb;
 
+  // SMD_TEMPLATE_LEN builds the testbench and the design at another template
+  // length, with the cases made for it
+`ifdef SMD_TEMPLATE_LEN
+  localparam int TEMPLATE_LEN = `SMD_TEMPLATE_LEN;
+  localparam string CASE_DIR = $sformatf("tests/cases/length_%0d/", TEMPLATE_LEN);
+`else
   localparam int TEMPLATE_LEN = 40;
+  localparam string CASE_DIR = "tests/cases/";
+`endif
   localparam int TEMPLATE_REGS = (2 * TEMPLATE_LEN + 31) / 32;
   localparam int SCORE_LIMIT = 1024 * TEMPLATE_LEN;
   localparam int SYNC_LIMIT = 19;
@@ -103,7 +111,11 @@ module hailar_smd_tb;
   logic [3:0] scan_in = '0;
   wire [3:0] scan_out;
 
+`ifdef SMD_TEMPLATE_LEN
+  hailar_smd #(.TEMPLATE_LEN(TEMPLATE_LEN)) dut (.*);
+`else
   hailar_smd dut (.*);
+`endif
 
   wire [76:0] seed_bus = {seed_gain_a, seed_gain_b, seed_dc_a, seed_dc_b, seed_phase, seed_freq,
                           seed_win_phase, seed_win_lane};
@@ -921,7 +933,7 @@ module hailar_smd_tb;
 
   task automatic load_case(string name, output bit ok);
     string base;
-    base = {"tests/cases/", name};
+    base = {CASE_DIR, name};
     ok = vector_file_ok({base, "_reg.hex"}) && vector_file_ok({base, "_in.hex"})
          && vector_file_ok({base, "_exp.hex"}) && vector_file_ok({base, "_mark.hex"})
          && vector_file_ok({base, "_peak.hex"});

@@ -1,9 +1,10 @@
 yosys -import
 
-# The tile is hardened and the SRAM is a kit macro, so both stay black boxes
-# with the pins of their timing views.
+# The tile is hardened and the SRAM is a kit macro, so both stay black boxes.
+# The tile's box comes from its RTL, which takes the parameter that the top
+# passes.
 read_liberty -lib $::env(SRAM_LIB)
-read_liberty -lib $::env(TILE_LIB)
+read_verilog -lib -sv $::env(TILE_RTL)
 
 # The tile's view must come from a tile built with the top's template length.
 regexp {TEMPLATE_LEN=(\d+)} $::env(PARAMETERS) -> length

@@ -48,14 +48,14 @@ $(TOP)/synth.v: $(TOP)/synth.hash
 	gunzip -cf $(TOP_NETLIST) > $@.tmp && mv $@.tmp $@
 else
 $(TOP)/synth.hash: $(TILE_SLOW_LIB) FORCE
-	$(call stamp,$(TOP_RTL) $(TILE_SLOW_LIB) flow/top/synth.tcl flow/synth.tcl flow/reset_map.v flow/abc.script,\
+	$(call stamp,$(TOP_RTL) rtl/smd_tile.v $(TILE_SLOW_LIB) flow/top/synth.tcl flow/synth.tcl flow/reset_map.v flow/abc.script,\
 	  $(TEMPLATE_LEN) $(TOP_PERIOD_PS) $(SLOW_LIBS) $(SRAM_LIB) $(FLOP_LIB) $(DONT_USE) $(SLVT_LIMIT_PCT))
 
 ifneq ($(LAYOUT),committed)
 $(TOP)/synth.v: $(TOP)/synth.hash | $(SLOW_LIBS)
 	@rm -f $(TOP)/committed.hash
 	DESIGN=hailar_smd RTL_FILES='$(TOP_RTL)' PARAMETERS='TEMPLATE_LEN=$(TEMPLATE_LEN)' \
-	  TILE_LIB=$(TILE_SLOW_LIB) SRAM_LIB=$(SRAM_LIB) \
+	  TILE_LIB=$(TILE_SLOW_LIB) TILE_RTL=rtl/smd_tile.v HARD_BLOCK=smd_tile SRAM_LIB=$(SRAM_LIB) \
 	  SLOW_LIBS='$(SLOW_LIBS)' FLOP_LIB=$(FLOP_LIB) DONT_USE='$(DONT_USE)' \
 	  TIE_HIGH='$(TIE_HIGH)' TIE_LOW='$(TIE_LOW)' SYNTH_BUFFER='$(SYNTH_BUFFER)' \
 	  ABC_SCRIPT=flow/abc.script RESET_MAP=flow/reset_map.v CLOCK_PERIOD_PS=$(TOP_PERIOD_PS) \

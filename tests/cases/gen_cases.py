@@ -14,14 +14,23 @@ L = model.TEMPLATE_LEN
 SYMBOL_CODES = {"+": 1, "-": 3, "0": 0, ".": 2}
 
 # runs of two to four symbols keep the mark's energy away from Nyquist, where
-# the interpolators of phases 1 to 7 lose gain. the template sums to zero and
+# the interpolators of phases 1 to 7 lose gain. each template sums to zero and
 # does not respond to the 4T preamble tone.
-MAIN_TEMPLATE = "+++--++++----++--++----++--++--+++----++"
+MAIN_TEMPLATES = {
+    40: "+++--++++----++--++----++--++--+++----++",
+    32: "+++--++----++--++----++++----+++",
+}
 
-# sixteen zero symbols, eight of each code. the symbols sum to -6, so a positive
-# DC offset pulls every score negative.
-SPARSE_TEMPLATE = "-0--.---0.+0-.+0---.++++-0-.+0-.+.0-+.0-"
+# at L = 40 sixteen zero symbols, eight of each code, and at L = 32 the first
+# 32 of them. the symbols sum to -6 and -4, so a positive DC offset pulls every
+# score negative.
+SPARSE_TEMPLATES = {
+    40: "-0--.---0.+0-.+0---.++++-0-.+0-.+.0-+.0-",
+    32: "-0--.---0.+0-.+0---.++++-0-.+0-.",
+}
 
+MAIN_TEMPLATE = MAIN_TEMPLATES[L]
+SPARSE_TEMPLATE = SPARSE_TEMPLATES[L]
 FLAT_TEMPLATE = "-" * L
 
 MARGIN = 24
@@ -87,7 +96,7 @@ class Reader:
 @dataclass
 class Sector:
     slots: int
-    template: str = MAIN_TEMPLATE
+    template: str = None
     mark_end: int = None
     delay: float = 0.0
     drift: float = 0.0
@@ -102,7 +111,7 @@ class Sector:
 
 
 def written_symbols(sector, rng, count):
-    values = template_values(sector.template)
+    values = template_values(sector.template or MAIN_TEMPLATE)
     if sector.mark_end is None:
         mark_start = data_start = count + 2 * PULSE_SPAN
     else:
@@ -142,7 +151,7 @@ def read_signal(sector, rng, span=None):
                 # a second copy of the mark, sector.echo symbols later
                 first = sector.mark_end - L + 1
                 level += sum(sector.mark_amplitude * value * pulse(t - first - i - sector.echo)
-                             for i, value in enumerate(template_values(sector.template)))
+                             for i, value in enumerate(template_values(sector.template or MAIN_TEMPLATE)))
             sample = round(reader.gain * level + reader.dc + noise[m])
             samples[m] = max(-32, min(31, sample))
         raw.append(samples)
@@ -1175,20 +1184,33 @@ def summary(stream, engine):
     return lines
 
 
+def use_template_length(length):
+    global L, MAIN_TEMPLATE, SPARSE_TEMPLATE, FLAT_TEMPLATE
+    L = length
+    MAIN_TEMPLATE = MAIN_TEMPLATES[L]
+    SPARSE_TEMPLATE = SPARSE_TEMPLATES[L]
+    FLAT_TEMPLATE = "-" * L
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="cases to build, all by default")
-    parser.add_argument("--out", default=HERE)
+    parser.add_argument("--template-len", type=int, default=L, choices=sorted(MAIN_TEMPLATES),
+                        help="cases for a design built at another TEMPLATE_LEN go to length_N")
+    parser.add_argument("--out")
     options = parser.parse_args()
+    use_template_length(options.template_len)
+    out = options.out or (HERE if L == model.TEMPLATE_LEN else os.path.join(HERE, f"length_{L}"))
+    os.makedirs(out, exist_ok=True)
 
     for name in options.names or CASES:
         stream = CASES[name]()
-        if model.Config.from_register_writes(stream.config.register_writes()) != stream.config:
+        if model.Config.from_register_writes(stream.config.register_writes(), L) != stream.config:
             raise CaseError(f"{name}: the register writes do not carry the configuration")
         idle_gap_check(stream)
         engine, outputs = model.run(stream.config, stream.words, keep_scores=True)
         check(stream, engine)
-        write_case(stream, engine, outputs, options.out)
+        write_case(stream, engine, outputs, out)
         for line in summary(stream, engine):
             print(line)
     return 0

@@ -136,7 +136,9 @@ contain. Only its SIGNOFF PASS signs a level off.
 is the test command that CI runs: the sign-off's lock, design, bench,
 mutant and coverage checks at both levels, the tile flow and the top's flow
 through placement with their early constraint checks, the floorplan and
-scan checks, and the clock-gate checks.
+scan checks, the clock-gate checks, and the top's testbench built at
+`TEMPLATE_LEN` = 32 on the cases made for that length (`make
+test-length`).
 
     make signoff
 
