@@ -290,7 +290,8 @@ at SS and FF, so no amount needs to be added to a view.
 bridge passes every request and acknowledge through two-flop synchronizers,
 and its crossings are bounded by one ``core_clk`` period. An access
 completes only while ``core_clk`` runs. With ``core_clk`` stopped, the bus
-side holds the access in wait states.
+side holds the access in wait states, except while the core's reset flag is
+up, when it ends the access with PSLVERR.
 
 Scan shift runs at 100 MHz with both clock pins driven from one tester
 clock. The shift constraints time the two clocks as one clock at both pins,
@@ -374,9 +375,9 @@ Requests that meet.
        is the first taken. APB accesses end with PSLVERR and no effect until
        the core's reset flag clears, no earlier than 63 ``core_clk`` cycles
        after the reset ends and only after the bus side has echoed the flag
-       with no request up. The testbench's first access, 20 ``pclk`` cycles
-       after the reset ends, succeeds. ``dly_*`` stay 0 until DELAY is
-       written again.
+       with no request up, so the first access that surely succeeds is the
+       one given in *Hailar-SMD interface*, section Requests that meet.
+       ``dly_*`` stay 0 until DELAY is written again.
    * - ``presetn``
      - ``u_sync_bus_rst`` on ``pclk``
      - returns the bus side of the bridge to idle and drives ``prdata``,
@@ -388,10 +389,12 @@ Requests that meet.
        sees the core's acknowledge low, and is then done normally.
 
 The shortest core reset that the testbench applies is two ``core_clk``
-cycles (``test=core_reset``). The flag's 63-cycle hold was sized for an old
-echo's drain through both synchronizers (about 48 ``core_clk`` cycles) with
-``pclk`` at 100 MHz and ``core_clk`` at 1.1 GHz. ``pclk`` should therefore
-not run much slower than 100 MHz beside a 1.1 GHz ``core_clk``.
+cycles (``test=core_reset``). The flag's 63-cycle hold must outlast the
+drain of an old echo, which ends at most three ``pclk`` and two ``core_clk``
+cycles after the flag falls, while a new reset can raise the flag and end
+its hold 64 ``core_clk`` cycles after that fall. ``pclk`` must therefore run
+faster than ``core_clk``/20 (55 MHz beside 1.1 GHz). ``core_clk`` may run
+slower than ``pclk``.
 
 Port budgets
 ------------

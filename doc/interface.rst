@@ -169,7 +169,9 @@ Top ports
      - south
      - scan chain outputs
 
-Every output leaves a flop. During a core reset every core-domain output is 0. During an APB reset ``prdata``, ``pready`` and
+Every output leaves a flop. In a core reset every core-domain output is 0
+from the third port cycle after the first ``core_clk`` edge at which
+``core_rst_n`` is low. During an APB reset ``prdata``, ``pready`` and
 ``pslverr`` are 0.
 
 Port timing in ``func``: inputs ``in_*`` arrive 320 ps after the clock, the
@@ -261,15 +263,18 @@ with ``smp_valid`` low, and the tile's response to a strobe without a slot is
 not defined.
 ``cfg_combine`` and ``cfg_template`` change only while no slot is in the tile,
 because the top writes them only while STATUS.BUSY is low, which is at least
-20 cycles after a read's last slot. The tile's response to a change with a
-slot in its pipeline is not defined.
+21 cycles after a read's last slot. A slot is in the tile from the cycle in
+which it is at the pins to the eighth cycle after it. The tile's response to
+a change with a slot in its pipeline is not defined.
 
 ``res_data`` is defined as follows. From the second cycle after ``rst_n`` is
 low at the pins it is 0, and the slot at the pins in the first cycle with
 ``rst_n`` high is taken. In peak mode it shows the held peak, with bit 19 high
 only for the update of an armed slot, and 0 until the first armed slot after
-a reset. A sum selected in cycle m includes every window slot that was at the
-pins before cycle m - 8, and the top reads sums only long after the window.
+a reset. A sum selected in cycle m includes exactly the window slots that
+were at the pins up to cycle m - 3, and the top reads sums only long after the
+window. The sums are not reset, so after a reset a sum is undefined until it
+includes the first window slot after the reset.
 
 Sample path
 -----------
@@ -282,9 +287,10 @@ the word of the winning slot and never waits for ``in_valid``.
 The delayed outputs satisfy, while ``dly_valid`` is high,
 ``dly_*``\ (n) = word(n - DELAY), with ``dly_erasure`` all ones for a word whose
 ``in_valid`` was low. While ``dly_valid`` is low, ``dly_sample``, ``dly_agc``
-and ``dly_erasure`` are 0. ``dly_valid`` falls in the core cycle after the write
-to DELAY takes effect and rises DELAY cycles after the first word stored after
-that write.
+and ``dly_erasure`` are 0. ``dly_valid`` is low from the second port cycle
+after the core cycle in which the write to DELAY takes effect, and rises
+exactly DELAY cycles after it falls, showing the word of the cycle in which it
+fell.
 
 Registers
 ---------
@@ -352,22 +358,26 @@ writes.
 STATUS.WINDOW and STATUS.SEARCH are high while the window is open or the
 search armed. STATUS.SEED_BUSY covers the seed computation, from
 ``sync_found`` to ``seed_valid``. STATUS.BUSY is high while the engine is not
-idle for writes: during a read, for 20 cycles after its last slot, and while
-SEED_BUSY is high. The initial value of THRESH is above any score, so no sync
-is found until it is written.
+idle for writes. A read taken in core cycle n shows DLY_VALID and SEED_BUSY of
+port cycle n, WINDOW and SEARCH for the slot of port cycle n - 2, and BUSY
+high when a slot lies in port cycles n - 21 to n - 1 or SEED_BUSY is high.
+PEAK and SYNC_COUNT change at the end of the port cycle in which
+``sync_found`` is high. The initial value of THRESH is above any score, so no
+sync is found until it is written.
 
 An access ends with PSLVERR, reads 0 and has no effect when any of these holds:
 
 - the address is not in the table above,
 - it writes a read-only register,
-- it writes CONFIG with WINDOW_K outside 4 to 8, or DELAY outside 32 to 1,000,
+- it writes CONFIG with WINDOW_K outside 4 to 8, or DELAY with bits [9:0]
+  outside 32 to 1,000,
 - it writes an idle-only register while STATUS.BUSY is high,
 - the core is in reset or has not yet had its reset acknowledged by the bus
   side (see below).
 
 Any other access ends with PSLVERR low. A write takes effect in the core cycle
-in which the core sees the request, and a read returns the value of that
-cycle.
+in which the core sees the request, and the core raises its acknowledge in
+that cycle. A read returns the value of that cycle.
 
 APB timing
 ~~~~~~~~~~
@@ -393,7 +403,9 @@ Requests that meet
      - PSLVERR, no effect. The core ignores every request while its reset
        flag is up, and lowers the flag only after the bus side has echoed it
        and the request is low, and no earlier than 63 core cycles after its
-       reset ends, so that an echo left from an earlier reset has drained
+       reset ends, so that an echo left from an earlier reset has drained.
+       Every access that starts at least 66 ``core_clk`` cycles and 4
+       ``pclk`` cycles after both resets have ended succeeds
    * - APB access in flight when a core reset starts
      - the order is free. If the core's acknowledge reaches the bus side
        before its reset flag, the access ends without error, otherwise with
@@ -417,8 +429,8 @@ Requests that meet
        error, or has no effect and ends with PSLVERR, and the response says
        which
    * - Write to DELAY while the buffer runs
-     - accepted; ``dly_valid`` falls in the next core cycle and the buffer
-       restarts with the new delay
+     - accepted. The buffer restarts with the new delay, and ``dly_valid``
+       falls and rises as given under Sample path
    * - ``in_rgate`` falls during the window or before it opens
      - the window is cancelled and no search arms in that read
    * - ``in_rgate`` falls and rises while the seed engine reads the result bus

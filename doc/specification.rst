@@ -406,10 +406,9 @@ received. The outputs in port cycle n are the word of port cycle n - DELAY:
    * - ``dly_erasure``
      - ``in_erasure`` of cycle n - DELAY, or 8'hFF if ``in_valid`` was low
 
-The buffer is started by a write to DELAY, which drops ``dly_valid`` at once.
-It rises again when the first word stored after the write reaches the output,
-DELAY cycles after that word, and stays high until the next write to DELAY or
-a core reset. While ``dly_valid`` is low the other ``dly_*`` outputs are 0, so
+The buffer is started by a write to DELAY. ``dly_valid`` then falls and rises
+in the cycles given in *Hailar-SMD interface*, section Sample path, and stays
+high until the next write to DELAY or a core reset. While ``dly_valid`` is low the other ``dly_*`` outputs are 0, so
 no word from before the start reaches a port. A core reset stops the buffer
 until DELAY is written again.
 
@@ -492,7 +491,8 @@ registers are.
 
 A core reset alone returns every register of the core domain to its reset
 value, stops the delay buffer, ends any read, window, search or seed
-computation, and drives every output of the core domain to 0. Words at the
+computation, and drives every output of the core domain to 0 from the third
+port cycle after the first ``core_clk`` edge at which ``core_rst_n`` is low. Words at the
 ports in the first two cycles after ``core_rst_n`` rises are not taken, and the
 word of the third cycle is. While the core is in reset, and until the core has
 seen the bus side acknowledge the reset, the APB bridge ends every access with
