@@ -48,11 +48,12 @@ def elaborate(options, work):
     script = os.path.join(work, "rtl.ys")
     output = os.path.join(work, "rtl.json")
     lines = ["read_verilog -lib %s" % path for path in options.models]
-    sources = options.rtl + ([options.stub.split("=", 1)[1]] if options.stub else [])
-    lines.append("read_verilog -sv %s" % " ".join(sources))
-    lines.append("hierarchy -check -top %s" % options.top)
+    # the stubbed block is read as a black box, so that its instances keep
+    # its name while the RTL passes it parameters
     if options.stub:
-        lines.append("blackbox %s" % options.stub.split("=", 1)[0])
+        lines.append("read_verilog -lib -sv %s" % options.stub.split("=", 1)[1])
+    lines.append("read_verilog -sv %s" % " ".join(options.rtl))
+    lines.append("hierarchy -check -top %s" % options.top)
     lines += [
         "proc",
         # each register keeps the name of its own output, as in synthesis
@@ -254,7 +255,10 @@ def write_stub(modules, stub, path):
     module = modules.get(stub)
     if module is None:
         raise CheckError("no ports found for %s" % stub)
-    lines = ["module %s (%s);" % (stub, ", ".join(module["ports"]))]
+    parameters = ["parameter %s = %d" % (name, int(value, 2))
+                  for name, value in module.get("parameter_default_values", {}).items()]
+    header = " #(%s)" % ", ".join(parameters) if parameters else ""
+    lines = ["module %s%s (%s);" % (stub, header, ", ".join(module["ports"]))]
     for name, port in module["ports"].items():
         width = len(port["bits"])
         vector = "[%d:0] " % (width - 1) if width > 1 else ""
