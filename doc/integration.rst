@@ -9,8 +9,10 @@ in *Hailar-SMD specification* and what is seen at them in *Hailar-SMD
 interface*. This document gives what is needed to place, connect, time and
 test the block.
 
-Figures come from the runs named beside them, on the RTL of commit 3735969.
-Release 1.0.3 (*Hailar-SMD release notes*) carries runs tile-13 and top-20,
+Figures come from the runs named beside them, on the RTL of commit 3735969,
+and their sign-offs were repeated on the RTL of commit 7cd79ca, whose
+top netlist is the same. Release 1.0.4 (*Hailar-SMD release notes*) carries
+runs tile-13 and top-20,
 the layouts of runs tile-12 and top-19 with the final databases written
 without the router's pin-access data; their sign-offs gave the same
 figures. The top was built on the tile views of run tile-12, which are

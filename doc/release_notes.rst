@@ -1,6 +1,62 @@
 Hailar-SMD release notes
 ========================
 
+Release 1.0.4
+-------------
+
+Release 1.0.4 is commit 0f8d9df. Its hand-off files in ``views/`` are
+those of release 1.0.3 (runs tile-13 and top-20) byte for byte, with the
+same manifests. The RTL is that of commit 7cd79ca, and no target of the
+specification moved.
+
+Changes since release 1.0.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top passes its ``TEMPLATE_LEN`` to the eight tile instances. Before,
+  an RTL simulation of a top built at another length used tiles of
+  L = 40, which scored every hypothesis two slots late at L = 32. The
+  top's synthesis reads the tile's black box from its RTL and drops the
+  parameter from the hardened instances, and still stops unless the tile
+  view was built at the same length. At L = 40 the top's synthesis
+  netlist is the same bytes, so the layouts of release 1.0.3 stand.
+- ``make test`` runs the top's testbench built at L = 32 on cases made for
+  that length (``make test-length``), which fails on the RTL of release
+  1.0.3 and passes on this one.
+- The reset-fold check reads the tile stub with its parameter.
+- *Hailar-SMD interface*, *Hailar-SMD integration* and *Hailar-SMD
+  specification* give exact cycles for ``dly_valid`` after a write to
+  DELAY, the STATUS bits, PEAK and SYNC_COUNT, outputs in a core reset,
+  the first access that surely succeeds after the resets (66 ``core_clk``
+  and 4 ``pclk`` cycles), the slowest ``pclk`` (``core_clk``/20), and the
+  tile's slot extent and sums.
+
+This is recorded in *Tiles at the top's template length*.
+
+Verdicts
+~~~~~~~~
+
+A fresh clone of commit 0f8d9df at a path of 31 characters with an empty
+build folder ran ``make signoff SIGNOFF_ARGS=--release`` from 17:49 to
+18:34 UTC on 2026-12-23 (45 minutes), beside three flows from the RTL, and
+printed::
+
+    SIGNOFF PASS smd_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS hailar_smd: 30 passed; not applicable: lock, frozen, antenna, faults
+    smd_tile: pass, 14 files and their committed copies match views/smd_tile/manifest.tsv
+    hailar_smd: pass, 13 files and their committed copies match views/hailar_smd/manifest.tsv
+
+``equiv``, ``rebuilt`` and ``record`` passed at both levels, and every
+group of ``make checks`` passed. ``lock`` had nothing to compare in that
+clone; the ``--record`` sign-off of the same layouts in this checkout's
+build at commit cc067b2 passed it, with every figure unchanged.
+
+What is open
+~~~~~~~~~~~~
+
+The items of release 1.0.3 below, less the top's flow from the RTL where
+*Release 1.0.3: final databases without router data, and three rebuilds
+from the RTL* now gives its outcome. No tile was built at L = 32.
+
 Release 1.0.3
 -------------
 

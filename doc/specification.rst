@@ -614,7 +614,10 @@ synchronizer's first stage.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3735969, after the tile's routed runs showed
-that its pin-edge registers must load in every cycle. A later change to the
-RTL must name, in its commit, the report, review finding or failing test
-that calls for it.
+The RTL is frozen at commit 7cd79ca. Commit 3735969 froze it after the
+tile's routed runs showed that its pin-edge registers must load in every
+cycle, and commit 7cd79ca passes the top's ``TEMPLATE_LEN`` to the tiles,
+called for by the top's testbench at L = 32 (``make test-length``), which
+failed before it. The top's netlist at L = 40 did not change. A later
+change to the RTL must name, in its commit, the report, review finding or
+failing test that calls for it.

@@ -384,5 +384,5 @@ top-12-west-branch, top-13-slvt-branch, release-1.0, rebuild-repeatability,
 release-1.0.1, tile-11-outline-scan-input, top-15-clone-paths-hold,
 synth-split-order, top-clock-root, tile-12-eco-rounds, top-17-other-netlist,
 top-19-guard-scan-plain, release-1.0.2, tile-13-top-20-pin-access,
-release-1.0.3. Whole sign-off figures are in
+release-1.0.3, top-template-length. Whole sign-off figures are in
 signoff.csv.

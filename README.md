@@ -20,19 +20,19 @@ interface and integration notes are in `doc/`.
 Status
 ------
 
-Release 1.0.3 is commit 7998757, with the hand-off files of runs tile-13
+Release 1.0.4 is commit 0f8d9df, with the hand-off files of runs tile-13
 and top-20 in `views/` (GDS, final database, netlists and parasitics
-compressed, 81.7 MB in all; release notes in `doc/release_notes.rst`,
-run record `runs/release-1.0.3.rst`). Those runs are the layouts of release 1.0.2
-(commit 1a48758, runs tile-12 and top-19) with the final databases
-written without the detailed router's pin-access data, whose order
-followed heap addresses (`runs/tile-13-top-20-pin-access.rst`); every
-other hand-off file is the same bytes. From a fresh clone of commit
-7998757 at a path of 31 characters, not used before, with an empty build
-folder, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS at both levels with `rebuilt`
-and `record`, every group of `make checks` passed, and the hand-off
-comparison matched every file, in 92 minutes. Release 1.0.2 is
-replaced. The RTL is frozen at commit 3735969.
+compressed, 81.7 MB in all; release notes in `doc/release_notes.rst`).
+They are the files of release 1.0.3 (commit 7998757, run record
+`runs/release-1.0.3.rst`) byte for byte. The RTL is frozen at commit
+7cd79ca, which passes the top's `TEMPLATE_LEN` to the tiles; at L = 40
+the top's synthesis netlist is the same bytes as before, so the layouts
+stand (`runs/top-template-length.rst`). From a fresh clone of commit
+0f8d9df at a path of 31 characters with an empty build folder, `make
+signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS at both levels with
+`equiv`, `rebuilt` and `record`, every group of `make checks` passed,
+and the hand-off comparison matched every file, in 45 minutes. Release
+1.0.3 is replaced.
 
 Both runs passed a whole sign-off with `--record` on their build: SIGNOFF
 PASS smd_tile (28 passed) and SIGNOFF PASS hailar_smd (30 passed), with
@@ -46,8 +46,9 @@ that failed only `rebuilt` and `record`, as a proof of the flow
 
 Figures name their run. Tile figures are from the sign-off of run tile-13,
 top figures from the sign-off of run top-20 (`runs/signoff.csv`) and `make
-checks` on its build, function figures from those sign-offs on the frozen
-RTL. Runs tile-13 and top-20 are the layouts of runs tile-12 and top-19
+checks` on its build, function figures from those sign-offs; the sign-offs
+repeated with `--record` on the RTL of commit 7cd79ca gave every figure
+unchanged. Runs tile-13 and top-20 are the layouts of runs tile-12 and top-19
 with the final databases written without the router's pin-access data;
 their sign-offs and checks gave those runs' figures to the last digit.
 Timing is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with
@@ -118,6 +119,9 @@ attempts made, or explained in the run records.
 - The tile's pipeline-gate mutant survives the sign-off's mutant check,
   which cannot see inside the design; the project's clock-gate check
   catches it.
+- No tile was built at a template length other than 40. The top's bench
+  at L = 32 (`make test-length`) plays the workload and combine cases
+  only, not the reset, APB, gap, read-gate and mark-placement runs.
 - The SRAM has no layout and a typical view only; capture across the two
   clock domains with one tester clock, and the change of `scan_en`, are
   not timed (*Hailar-SMD integration*, Open items).
@@ -150,10 +154,10 @@ seen to fail on a bad input by `make checks-selftest`), and then `make
 handoff-compare`, which compares every hand-off file and every committed
 copy with the committed manifests. It runs no synthesis, placement or
 routing, so it gives the recorded figures from any checkout.
-`SIGNOFF_ARGS=--release` applies the release bars. It took 92 minutes
-for the layouts of release 1.0.3 in a clean clone, on a machine loaded
-with three flows from the RTL (`runs/release-1.0.3.rst`), and 35 minutes
-for those of release 1.0.2 under a lighter load.
+`SIGNOFF_ARGS=--release` applies the release bars. It took 45 minutes
+for release 1.0.4 in a clean clone, beside three flows from the RTL, and
+92 minutes for release 1.0.3 under a heavier load
+(`runs/release-1.0.3.rst`).
 
     make rebuild
 
