@@ -927,13 +927,11 @@ README lists the rest. Those that touch integration follow.
    * - Item
      - Effect on integration
      - Run
-   * - Rebuilds from the RTL: three clean clones of commit 78d4816 gave
-       the tile's hand-off files of release 1.0.3 byte for byte, its
-       database included, once the router's pin-access data was left out
-       of the final databases. The clones' top flows gave run top-19's routed database and had not
-       reached their hand-off files when this was written. A machine of another CPU
-       was not tried, and the machine that built release 1.0 routed the
-       tile differently from this one.
+   * - Rebuilds from the RTL: three clean clones of commit 73905e2 gave
+       every hand-off file of both levels byte for byte, the databases
+       included. A machine of another CPU was not tried, and the machine
+       that built release 1.0 routed the tile differently from this
+       one.
      - Take the committed files in ``views/``; ``make signoff`` judges
        them as they are.
      - release-1.0.3

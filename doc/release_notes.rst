@@ -53,9 +53,12 @@ build at commit cc067b2 passed it, with every figure unchanged.
 What is open
 ~~~~~~~~~~~~
 
-The items of release 1.0.3 below, less the top's flow from the RTL where
-*Release 1.0.3: final databases without router data, and three rebuilds
-from the RTL* now gives its outcome. No tile was built at L = 32.
+The items of release 1.0.3 below, less the first: three clean clones of
+commit 73905e2 built both levels from the RTL and matched every hand-off
+file of the manifests, the databases included (*Release 1.0.3: final
+databases without router data, and three rebuilds from the RTL*). No tile
+was built at L = 32, and the top's bench at L = 32 plays the workload and
+combine cases only.
 
 Release 1.0.3
 -------------

@@ -80,12 +80,59 @@ same figures::
 
     route: setup slow -9.3 ps (tns -17.0), hold slow 29.1 ps (tns 0.0), setup fast 249.5 ps (tns 0.0), hold fast 14.5 ps (tns 0.0), drc 0, cells 17526, ...
 
-and parasitics that differ only in their ``*DATE`` line. The clones' top
-flows were in the first ECO pass at 08:10 UTC, when this record was
-written, and were left running in their folders; the ECO passes,
-threshold swap, final stage, GDS and views followed in run top-19's
-build. The top's hand-off comparison in the clones is therefore not
-shown here.
+and parasitics that differ only in their ``*DATE`` line. Those clones
+were in the first ECO pass when the session ended, which stopped them.
+
+The whole flow from the RTL was then run again in three new clean clones
+of commit 73905e2 (the flow of commit 78d4816; later commits had changed
+documents only), on a machine that began the session with an empty
+``/var/cache``, with empty build
+folders: ``make handoff TILE_RUN=tile-13 TOP_RUN=top-20`` side by side from
+16:26 UTC on 2026-12-23, beside a sign-off and the release
+sign-off of release 1.0.4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clone
+     - Checkout path (characters)
+     - Build folder (characters)
+     - Ended (UTC)
+   * - D
+     - ``/var/cache/hailar/rep3-a`` (24)
+     - inside the checkout
+     - 20:22:54
+   * - E
+     - ``/var/cache/hailar/repeat-clone-b-top-20`` (39)
+     - linked to ``/var/cache/hailar/bb-1`` (22)
+     - 20:22:32
+   * - F
+     - ``/var/cache/hailar/repeat-clone-c-for-the-top-hand-off-files-of-run-20`` (69)
+     - linked to ``/var/cache/hailar/build-for-clone-c-of-the-top-hand-off-files-of-run`` (68)
+     - 20:21:57
+
+Each exited 0. The top's routed database was again md5 ``3b7dc8e4...`` in
+all three, and the ECO passes and the threshold swap printed the same in
+all three::
+
+    eco: setup slow -10.7 ps (tns -20.8), hold slow 24.9 ps (tns 0.0), setup fast 248.9 ps (tns 0.0), hold fast 13.4 ps (tns 0.0), drc 0
+    swap: _13259_ OR4x2_ASAP7_75t_R to OR4x2_ASAP7_75t_L, setup u_argmax.u_pair2.data_q_reg[3]/D from -10.7 to 21.0 ps
+
+The final database (md5 ``f88c75cb...``) and the hand-off GDS (md5
+``60a5a732...``) were the same bytes in all three. The flow's own
+``build/top/final.gds``, which keeps the stream's date in its header,
+differs from clone to clone from byte 20; the hand-off copy is written
+without it. The comparison of each clone's hand-off folders with
+the manifests of commit 7998757 (``tclsh flow/handoff/compare.tcl
+build/handoff VIEWS smd_tile hailar_smd``) printed in all three and
+exited 0::
+
+    smd_tile: pass, 14 files and their committed copies match .../views/smd_tile/manifest.tsv
+    hailar_smd: pass, 13 files and their committed copies match .../views/hailar_smd/manifest.tsv
+
+So the flow from the RTL gives every hand-off file of release 1.0.3 at
+both levels, the databases included, in three clones at three path
+lengths with and without a linked build folder.
 
 The release sign-off
 --------------------

@@ -74,6 +74,11 @@ netlist whose ``dly_valid_reg`` was fed from its own output. Every other
 group of ``make checks`` passed. The release sign-off of commit 0f8d9df
 is in *Release 1.0.4*.
 
+``.ci/run`` in a clean clone of commit 0f8d9df, under ``env -i`` with only
+``PATH`` kept and a copy of the locked limits beside the clone, ran ``make
+test``, ``make test-length`` included, from 18:35 to 18:47 UTC (748 s) and
+exited 0.
+
 Not checked
 -----------
 

@@ -37,9 +37,9 @@ and the hand-off comparison matched every file, in 45 minutes. Release
 Both runs passed a whole sign-off with `--record` on their build: SIGNOFF
 PASS smd_tile (28 passed) and SIGNOFF PASS hailar_smd (30 passed), with
 every group of `make checks` passing. Three clean clones of commit
-78d4816 built the tile from the RTL with every hand-off file equal to
-release 1.0.3's, the database included, and the top's routed database
-alike, that of run top-19 (`runs/release-1.0.3.rst`). The other top netlist (run
+73905e2 (the flow of release 1.0.3) built both levels from the RTL, and
+every hand-off file of both levels, the databases included, matched the
+committed manifests in all three (`runs/release-1.0.3.rst`). The other top netlist (run
 top-17) was taken through the flow of release 1.0.2 to a sign-off
 that failed only `rebuilt` and `record`, as a proof of the flow
 (`runs/top-17-other-netlist.rst`).
@@ -82,15 +82,6 @@ What is open
 Each item is listed in `signoff/pending` with its figure, cause and the
 attempts made, or explained in the run records.
 
-- Repeatability of the top from the RTL: three clean clones of commit
-  78d4816 (paths of 24, 38 and 54 characters; build folder inside, and
-  linked to folders of 22 and 50) gave the same synthesis netlists at
-  both levels, the same tile hand-off files, which match the manifest of
-  release 1.0.3, and the same top routed database, that of run top-19
-  (`runs/release-1.0.3.rst`).
-  The top's flow in those clones had not reached its hand-off files when
-  this status was written, so the top's hand-off comparison after a flow
-  from the RTL is not shown for this release.
 - Repeatability on a machine with another CPU was not tried. The machine
   that built release 1.0 routed the tile apart from this machine, for a
   reason not found.
@@ -100,7 +91,8 @@ attempts made, or explained in the run records.
   and `core_clk` keeps `CTS_NDR_0` in the final top (107.5 um, every gap
   at or above the rule). Tried again on run top-19's clock-stage database,
   the incremental balance routed without a stop, and so it did on run
-  top-17's; the database where the stop was seen is gone.
+  top-17's and on a flow-from-RTL clone's; the database where the stop
+  was seen is gone.
 - The router's stop on a pin without an access point (DRT-1231), seen on
   runs top-08 and top-10, was not reproduced: an incremental route of run
   top-19's final database with no edit ran through in 2,250 s with no
